@@ -49,4 +49,4 @@ test: ci
 signoff:
 	bash scripts/full_signoff.sh
 
-handoff: handoff-part
+handoff: handoff-part handoff-top

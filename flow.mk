@@ -38,7 +38,8 @@ orfs_top = $(call orfs,osudm_top,$(TOP_BUILD)) \
 PART_GPL_ODB = $(PART_BUILD)/3_2_scan_stitch.odb
 PART_PLACED_ODB = $(PART_BUILD)/3_3_detail_place.odb
 
-PART_SDC = constraints/osudm_part/func.sdc constraints/osudm_part/shift.sdc constraints/osudm_part/common.sdc
+PART_SDC = constraints/osudm_part/func.sdc constraints/osudm_part/shift.sdc constraints/osudm_part/common.sdc \
+	constraints/osudm_part/clock_drive.tcl
 TOP_SDC = constraints/osudm_top/func.sdc constraints/osudm_top/shift.sdc constraints/osudm_top/common.sdc
 
 # synthesis

@@ -372,14 +372,16 @@ Clocks
 
 Each trunk runs east along the south band from the southwest corner as a binary tree whose branch points lie midway between the partition clock pins they serve, so every pin sees the same wire and buffers. Repeaters (SLVT ``BUFx16f``) split each branch into equal runs of at most 100 um. The top's own registers hang from the nearest trunk leaf behind a tap buffer of their own, and a chain of delay buffers ahead of each tap brings them to the partitions' register arrival.
 
-Because the partitions' trees are identical, the top balances its trunks to the partition clock pins and its own registers to the partitions' registers. The whole block then has one mean arrival, from which the port budgets are counted. Of the 100 ps of skew, the targets give 25 ps to the trunks and 75 ps to a partition's tree and the top's delayed branch. A partition's core and control registers differ by at most 30 ps in mean arrival (10 ps on the trunks and 20 ps in the tree), which keeps the hold of paths between the two domains inside each level's sign-off.
+Because the partitions' trees are identical, the top balances its trunks to the partition clock pins and its own registers to the partitions' registers. The whole block then has one mean arrival, from which the port budgets are counted. Of the 100 ps of skew, the targets give 25 ps to the trunks and 75 ps to a partition's tree and the top's delayed branch. A partition's core and control registers differ by at most 30 ps in mean arrival (10 ps on the trunks and 20 ps in the tree).
 
-Clock nets have double spacing on M5 and M6 at the layers' minimum width. The width tables of both layers allow no width between the minimum and five times it, and a doubled width broke the deck's M5.W.3 rule (runs/part_full.rst). Each SRAM clock pin is driven by a buffer of its own, fed from the second level of the core tree. The pin's 25 fF and the branch out to the macro edge make that leaf slower than a register leaf, so starting it two levels up brings the SRAM clock to the registers' mean arrival. Hung on a register leaf, the SRAM clock arrived about 50 ps late at SS, and the macros' 50 ps hold time then needed thousands of hold buffers on their inputs. Hold repair in the partition leaves 18 ps, because extracted hold at FF came out up to 6 ps worse than the placement estimate, and a block's hold has been read 4 to 6 ps worse in flat timing than alone.
+Paths between the two clocks inside a partition start on one trunk and end on the other. The 5% derates of both trunks, about 40 ps at SS for trunks of about 400 ps, and the 10 ps by which the trunks may differ are invisible to the partition alone. Its constraints therefore give these paths 50 ps more uncertainty, 77 ps for setup and 58 ps for hold. The partition's flow also builds, calibrates and repairs its trees with its clock pins driven by the trunk's ``BUFx16f``, while its sign-off constraints keep the ``BUFx2`` of every port. With the ``BUFx2`` the core tree reads 58 ps later at SS and the control tree 4 ps later. In top_second_route the control tree had been calibrated that way, and flat timing found hold misses of up to 27 ps on paths from ``clk_core`` to ``clk_ctrl`` registers in every partition.
+
+Clock nets have double spacing on M5 and M6 at the layers' minimum width. At the top they are routed from M5 up, so the trunks run east on M6 (about 12 ohm/um) under that rule. On M4, where the router had put them in top_second_route, they had 20 ohm/um and no rule, and each 100 um stage took about 45 ps at SS. The width tables of both layers allow no width between the minimum and five times it, and a doubled width broke the deck's M5.W.3 rule (runs/part_full.rst). Each SRAM clock pin is driven by a buffer of its own, fed from the second level of the core tree. The pin's 25 fF and the branch out to the macro edge make that leaf slower than a register leaf, so starting it two levels up brings the SRAM clock to the registers' mean arrival. Hung on a register leaf, the SRAM clock arrived about 50 ps late at SS, and the macros' 50 ps hold time then needed thousands of hold buffers on their inputs. Hold repair in the partition leaves 18 ps, because extracted hold at FF came out up to 6 ps worse than the placement estimate, and a block's hold has been read 4 to 6 ps worse in flat timing than alone.
 
 Power
 -----
 
-The partition grid has M1 rails, M2 followpins and M5 and M6 straps, and the macros' M4 supply pins are reached from M5. The top adds M7 straps over the partitions, joined to their M6 straps. The specification's static IR drop limit of 3% per rail is shared between the levels, because their drops add. The partition gets 2% and the top 1%. At the typical corner's 0.7 V that is 14 mV and 7 mV.
+The partition grid has M1 rails, M2 followpins and M5 and M6 straps, and the macros' M4 supply pins are reached from M5. The top adds M7 straps over the partitions, joined to their M6 straps. The top's M5 straps stop 0.27 um short of a partition, half the rows' distance from it, so that they reach the outer rail of the last row. In top_second_route they stopped at that rail, which was then fed only from the channels and dropped 2.98% of VDD halfway between them. The specification's static IR drop limit of 3% per rail is shared between the levels, because their drops add. The partition gets 2% and the top 1%. At the typical corner's 0.7 V that is 14 mV and 7 mV.
 
 The drop is computed with the specification's macro power, 6 mW for each ``fakeram_256x64`` and 3 mW for each other macro, which is 24 mW per partition and 192 mW for the block. The logic's power is taken from the workload run on each level's final netlist.
 

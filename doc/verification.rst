@@ -241,6 +241,15 @@ each was seen to fail once on a bad input, as the last column says.
      - A random 128-bit pattern shifted through each of the eight chains of the final netlist comes out again after
        exactly the traced length, with the traced polarity. The chains together hold every scan flop of the level.
      - ``scan-part-cut``: one scan input tied low, which leaves chain 6 broken and 362 flops out
+   * - ``scan-inputs-part``, ``scan-inputs-top``
+     - The proof behind the functional mode's setup false paths to the scan links. For every scan flop type in use,
+       the Liberty next-state function is evaluated over all inputs, and SI has no effect on it while SE is 0. In
+       the final netlists every scan input of a partition reaches only SI pins, through buffers and inverters, and
+       every SE pin (at the top also every partition's ``scan_en`` pin) is driven from ``scan_en`` through buffers
+       and an even number of inverters. Each scan output is driven only from its lockup latch. At the top, each of
+       the 64 links from a lockup latch or a partition's scan output is the only source and the only sink of the
+       next partition's scan input, and the top's scan outputs come only from the last partition.
+     - ``scan-inputs-bad``: one scan input also wired to the D pin of a scan flop
    * - ``fourstate``
      - Icarus runs of each level from known inputs, with the resets released for four cycles and then both asserted
        for 40 core cycles. No control output may be unknown at any core cycle after the release, through the table

@@ -1,9 +1,16 @@
 HANDOFF_HOME = build/handoff
 HANDOFF_PART = $(HANDOFF_HOME)/osudm_part
+HANDOFF_TOP = $(HANDOFF_HOME)/osudm_top
 HANDOFF_CORNERS = SS TT FF
 
 PART_FINAL_ODB ?= $(PART_BUILD)/6_1_final.odb
 PART_FINAL_GDS ?= $(PART_BUILD)/6_1_final.gds
+TOP_FINAL_ODB ?= $(TOP_BUILD)/6_1_final.odb
+TOP_FINAL_GDS ?= $(TOP_BUILD)/6_1_final.gds
+
+# timing views of the blocks placed in each level, by corner
+handoff_blocks_osudm_part =
+handoff_blocks_osudm_top = $(abspath $(PART_VIEWS))/osudm_part_$(1).lib
 
 # one OpenROAD thread a session, so that the three corners can run side by side under make -j 3
 handoff_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -14,6 +21,7 @@ handoff_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	HANDOFF_ODB=$(abspath $(2)) \
 	HANDOFF_DIR=$(abspath $(HANDOFF_HOME)/$(1)) \
 	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_$(corner)_LIBS="$(call handoff_blocks_$(1),$(corner))") \
 	run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/$(3).tcl RUN_LOG_NAME_STEM=$(4) $(5)
 
 HANDOFF_PART_FILES = $(HANDOFF_PART)/osudm_part.gds \
@@ -25,7 +33,7 @@ HANDOFF_PART_FILES = $(HANDOFF_PART)/osudm_part.gds \
 	$(HANDOFF_PART)/osudm_part_shift.sdc \
 	$(HANDOFF_PART)/views.rpt
 
-.PHONY: handoff-part clean-handoff
+.PHONY: handoff-part handoff-top clean-handoff
 handoff-part: $(HANDOFF_PART_FILES)
 
 $(HANDOFF_PART)/osudm_part.gds: $(PART_FINAL_GDS)
@@ -42,17 +50,61 @@ $(HANDOFF_PART)/osudm_part.lef $(HANDOFF_PART)/osudm_part.v $(HANDOFF_CORNERS:%=
 # timing views, a session for each corner
 $(HANDOFF_PART)/osudm_part_%.lib: $(HANDOFF_PART)/osudm_part_%.spef flow/scripts/handoff_timing.tcl \
 		constraints/osudm_part/func.sdc constraints/osudm_part/common.sdc
-	$(call handoff_session,osudm_part,$(PART_FINAL_ODB),handoff_timing,timing_$*,HANDOFF_CORNER=$*) || \
+	$(call handoff_session,osudm_part,$(PART_FINAL_ODB),handoff_timing,timing_$*,HANDOFF_CORNER=$* \
+	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/osudm_part/func.sdc) || \
 	  { rm -f $@; exit 1; }
 
 # constraints of each mode, with the port budgets' reference registers written out
 $(HANDOFF_PART)/osudm_part_%.sdc: $(HANDOFF_PART)/osudm_part_SS.spef flow/scripts/handoff_sdc.tcl \
 		constraints/osudm_part/%.sdc constraints/osudm_part/common.sdc
-	$(call handoff_session,osudm_part,$(PART_FINAL_ODB),handoff_sdc,sdc_$*,HANDOFF_MODE=$*) || \
+	$(call handoff_session,osudm_part,$(PART_FINAL_ODB),handoff_sdc,sdc_$*,HANDOFF_MODE=$* \
+	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/osudm_part/$*.sdc) || \
 	  { rm -f $@; exit 1; }
 
 $(HANDOFF_PART)/views.rpt: $(HANDOFF_CORNERS:%=$(HANDOFF_PART)/osudm_part_%.lib) scripts/check_views.py
 	$(PYTHON) scripts/check_views.py $(foreach corner,$(HANDOFF_CORNERS),--view $(corner) $(HANDOFF_PART)/osudm_part_$(corner).lib) \
+	  --report $@ || { rm -f $@; exit 1; }
+
+# top, timed with the partition's views of each corner
+HANDOFF_TOP_FILES = $(HANDOFF_TOP)/osudm_top.gds \
+	$(HANDOFF_TOP)/osudm_top.lef \
+	$(HANDOFF_TOP)/osudm_top.v \
+	$(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/osudm_top_%.spef) \
+	$(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/osudm_top_%.lib) \
+	$(HANDOFF_TOP)/osudm_top_func.sdc \
+	$(HANDOFF_TOP)/osudm_top_shift.sdc \
+	$(HANDOFF_TOP)/views.rpt
+
+handoff-top: $(HANDOFF_TOP_FILES)
+
+# the merged layout, which holds the partitions
+$(HANDOFF_TOP)/osudm_top.gds: $(TOP_FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/osudm_top.lef $(HANDOFF_TOP)/osudm_top.v $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/osudm_top_%.spef) &: \
+		$(TOP_FINAL_ODB) flow/scripts/handoff_layout.tcl
+	@mkdir -p $(HANDOFF_TOP)
+	$(call handoff_session,osudm_top,$(TOP_FINAL_ODB),handoff_layout,layout) || \
+	  { rm -f $(HANDOFF_TOP)/osudm_top.lef $(HANDOFF_TOP)/osudm_top.v $(HANDOFF_TOP)/osudm_top_*.spef; exit 1; }
+
+$(HANDOFF_TOP)/osudm_top_%.lib: $(HANDOFF_TOP)/osudm_top_%.spef $(PART_VIEWS)/osudm_part_%.lib \
+		flow/scripts/handoff_timing.tcl constraints/osudm_top/func.sdc constraints/osudm_top/common.sdc
+	$(call handoff_session,osudm_top,$(TOP_FINAL_ODB),handoff_timing,timing_$*,HANDOFF_CORNER=$* \
+	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/osudm_top/func.sdc) || \
+	  { rm -f $@; exit 1; }
+
+$(HANDOFF_TOP)/osudm_top_%.sdc: $(HANDOFF_TOP)/osudm_top_SS.spef $(PART_VIEWS)/osudm_part_SS.lib $(PART_VIEWS)/osudm_part_FF.lib \
+		flow/scripts/handoff_sdc.tcl constraints/osudm_top/%.sdc constraints/osudm_top/common.sdc
+	$(call handoff_session,osudm_top,$(TOP_FINAL_ODB),handoff_sdc,sdc_$*,HANDOFF_MODE=$* \
+	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/osudm_top/$*.sdc) || \
+	  { rm -f $@; exit 1; }
+
+# the top's netlist instantiates the partition, whose netlist comes from the partition's views
+$(HANDOFF_TOP)/views.rpt: $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/osudm_top_%.lib) $(HANDOFF_TOP)/osudm_top.v \
+		$(HANDOFF_TOP)/osudm_top.lef $(PART_VIEWS)/osudm_part.v scripts/check_views.py
+	$(PYTHON) scripts/check_views.py $(foreach corner,$(HANDOFF_CORNERS),--view $(corner) $(HANDOFF_TOP)/osudm_top_$(corner).lib) \
+	  --setup --netlist $(HANDOFF_TOP)/osudm_top.v --lef $(HANDOFF_TOP)/osudm_top.lef --block $(PART_VIEWS)/osudm_part.v \
 	  --report $@ || { rm -f $@; exit 1; }
 
 clean-handoff:

@@ -34,3 +34,30 @@ scan-part-cut: $(SCAN_PART_NETLIST)
 	  else \
 	    echo "scan-part-cut: the shift check gave status $$status on a cut chain, not a shift failure"; exit 1; \
 	  fi
+
+SCAN_INPUTS = $(PYTHON) scripts/scan_inputs.py --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_INPUTS_BUILD = $(SCAN_BUILD)/inputs
+SCAN_TAPPED = $(SCAN_INPUTS_BUILD)/osudm_part_tapped
+
+.PHONY: scan-inputs-part scan-inputs-top scan-inputs-bad
+
+# scan links carry no functional path while scan_en is low, which the setup false paths to the scan links rely on
+scan-inputs-part: $(SCAN_PART_NETLIST)
+	$(SCAN_INPUTS) --top osudm_part --report $(SCAN_INPUTS_BUILD)/osudm_part.rpt $(SCAN_PART_NETLIST)
+
+scan-inputs-top: $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST)
+	$(SCAN_INPUTS) --top osudm_top --report $(SCAN_INPUTS_BUILD)/osudm_top.rpt $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST)
+
+# one scan input also wired to the D pin of a scan flop, which the check must report as a failure (status 1)
+scan-inputs-bad: $(SCAN_PART_NETLIST)
+	mkdir -p $(SCAN_TAPPED)
+	$(PYTHON) scripts/scan/tap_scan_in.py $(SCAN_PART_NETLIST) $(SCAN_TAPPED)/osudm_part.v
+	@status=0; $(SCAN_INPUTS) --top osudm_part --report $(SCAN_TAPPED)/scan_inputs.rpt $(SCAN_TAPPED)/osudm_part.v \
+	    >$(SCAN_TAPPED)/scan_inputs.log || status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^scan_in\[3\] reaches .*/D (.*), which is not the SI pin of a scan flop$$" \
+	      $(SCAN_TAPPED)/scan_inputs.rpt && tail -n 1 $(SCAN_TAPPED)/scan_inputs.rpt | grep -qx "scan inputs FAIL"; then \
+	    grep "^scan_in\[3\] reaches" $(SCAN_TAPPED)/scan_inputs.rpt; \
+	    echo "scan-inputs-bad: the tapped scan input fails the check as expected"; \
+	  else \
+	    echo "scan-inputs-bad: the check gave status $$status on a tapped scan input, not the expected failure"; exit 1; \
+	  fi

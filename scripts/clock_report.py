@@ -88,6 +88,8 @@ def main():
     out.append(f"Clock report, {'partition osudm_part alone' if args.level == 'part' else 'osudm_top with its partitions'}")
     out.append("Late arrival of each sink's active clock edge, with 5% OCV (10% on the macros), in ps.")
     out.append("Insertion is the latest sink, skew the spread between the latest and the earliest.")
+    if args.level == "part":
+        out.append("The clock pins are driven by the top's trunk buffer (BUFx16f_ASAP7_75t_SL).")
 
     for corner in CORNERS:
         session = sessions.get(("func", corner))

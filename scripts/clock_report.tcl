@@ -127,6 +127,9 @@ proc set_max_transition {args} {
 # constraints
 set ::clock_tree_built 1
 source [readable $::env(STA_CONSTRAINTS)/$design/$mode.sdc]
+if {$level eq "part"} {
+  source [readable $::env(STA_CONSTRAINTS)/osudm_part/clock_drive.tcl]
+}
 set_propagated_clock [all_clocks]
 
 # 5% ocv as in sign-off, and 10% on the macros, which have only a typical view

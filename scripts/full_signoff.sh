@@ -43,6 +43,7 @@ step final-part make final-part
 step handoff-part make handoff-part
 step signoff-part signoff run signoff/osudm_part.toml -j 8 --record
 step scan-part make scan-part
+step scan-inputs-part make scan-inputs-part
 step clock-part make clock-part
 step util-part make util-part
 step slvt-part make slvt-part
@@ -51,8 +52,10 @@ fi
 # top
 if want top; then
 step final-top make final-top
+step handoff-top make handoff-top
 step signoff-top signoff run signoff/osudm_top.toml -j 8 --record
 step scan-top make scan-top
+step scan-inputs-top make scan-inputs-top
 step clock-top make clock-top
 step flat-timing make flat-timing
 step util-top make util-top

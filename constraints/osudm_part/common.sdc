@@ -4,6 +4,15 @@ set_load 5 [all_outputs]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# between the two clocks
+# the top brings clk_core and clk_ctrl to the pins on two trunks of their own, about 400 ps long at the
+# slow corner, whose 5% derate this level cannot see, and lets them differ by up to 10 ps, so paths
+# between the clocks keep 50 ps more in both checks
+foreach {from to} {clk_core clk_ctrl clk_ctrl clk_core} {
+  set_clock_uncertainty -setup 77 -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold 58 -from [get_clocks $from] -to [get_clocks $to]
+}
+
 set_timing_derate -cell_delay -early 0.95
 set_timing_derate -cell_delay -late 1.05
 set_timing_derate -net_delay -early 0.95

@@ -32,3 +32,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out*}]
 # the scan outputs are read only while shifting, so in functional mode their setup check is dropped
 # and their hold check kept
 set_false_path -setup -to [get_ports {scan_out*}]
+
+# a partition's scan input reaches only the SI pins of its scan flops, which ignore it while scan_en is
+# low (make scan-inputs-part), so the links into the partitions keep only their hold check here
+set_false_path -setup -to [get_pins -of_objects [get_cells u_part*] -filter "name =~ scan_in*"]

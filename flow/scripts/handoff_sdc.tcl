@@ -3,10 +3,10 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 # both timed corners, so that the reference register of each port budget is the one chosen in the flow
 define_corners SS FF
-foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS) $::env(HANDOFF_SS_LIBS)] {
   read_liberty -corner SS $library
 }
-foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS) $::env(HANDOFF_FF_LIBS)] {
   read_liberty -corner FF $library
 }
 
@@ -19,5 +19,5 @@ foreach corner {SS FF} {
 
 set mode $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/$name/$mode.sdc
+read_sdc $::env(HANDOFF_SDC)
 write_sdc -no_timestamp $out/${name}_$mode.sdc

@@ -5,7 +5,7 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set corner $::env(HANDOFF_CORNER)
 set kit_corner [dict get {SS WC TT TC FF BC} $corner]
 define_corners $corner
-foreach library [concat $::env(${kit_corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+foreach library [concat $::env(${kit_corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS) $::env(HANDOFF_${corner}_LIBS)] {
   read_liberty -corner $corner $library
 }
 
@@ -18,9 +18,26 @@ read_spef -corner $corner $out/${name}_$corner.spef
 set ::clock_tree_built 1
 rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell {args} {}
-read_sdc $::env(PROJECT_ROOT)/constraints/$name/func.sdc
+read_sdc $::env(HANDOFF_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_ignored set_driving_cell
+
+# the model gives arcs only to clocks defined on ports. A clock generated inside the block (the top's
+# control clock) is removed, so that its master reaches the same registers through the gate and carries
+# their arcs. That is exact only where both clocks rise and fall at the same times.
+foreach clock [all_clocks] {
+  if {![$clock is_generated] || [[lindex [$clock sources] 0] is_top_level_port]} continue
+  set aligned 0
+  foreach master [all_clocks] {
+    if {![$master is_generated] && [$master waveform] eq [$clock waveform]} {
+      set aligned 1
+    }
+  }
+  if {!$aligned} {
+    error "[get_name $clock] is generated inside the block with edges of its own"
+  }
+  delete_generated_clock $clock
+}
 
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]

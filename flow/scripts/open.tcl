@@ -36,6 +36,9 @@ proc read_constraints {{mode func}} {
   if {[llength $warnings]} {
     error "reading $sdc gave [llength $warnings] STA warnings:\n[join $warnings \n]"
   }
+  if {$::env(DESIGN_NAME) eq "osudm_part"} {
+    source $::env(PROJECT_ROOT)/constraints/osudm_part/clock_drive.tcl
+  }
 
   # the flow leaves scan_en and test_mode free, so that their nets get buffer trees and the shift paths
   # get repaired; sign-off holds them by case analysis mode by mode

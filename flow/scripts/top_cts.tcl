@@ -210,8 +210,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # the two trunks to one arrival at the partition pins
-# the control trunk has the clock gate at its root, so the core trunk gets buffers at its root until the
-# mean arrivals at the partition pins at the slow corner are within 5 ps
+# the control trunk has the clock gate at its root, so the core trunk gets buffers at its root until its
+# mean arrival at the partition pins at the slow corner is within 5 ps of the control trunk's. Routed on
+# M6, the control trunk came out 17 to 26 ps behind the core trunk where this estimate had them equal, so
+# the core trunk aims 20 ps behind the estimated control trunk
+set routed_ctrl_lag 20.0
 set core_pins [lmap name $partitions {format %s/clk_core $name}]
 set ctrl_pins [lmap name $partitions {format %s/clk_ctrl $name}]
 set root_buffers 0
@@ -219,7 +222,7 @@ while {1} {
   set core_pin_mean [mean_arrival $core_pins clk_core $slow_corner]
   set ctrl_pin_mean [mean_arrival $ctrl_pins clk_ctrl $slow_corner]
   puts [format "pin arrival at %s: clk_core %.1f ps, clk_ctrl %.1f ps" $slow_corner $core_pin_mean $ctrl_pin_mean]
-  if {$core_pin_mean > $ctrl_pin_mean - 5.0 || $root_buffers >= 10} break
+  if {$core_pin_mean > $ctrl_pin_mean + $routed_ctrl_lag - 5.0 || $root_buffers >= 10} break
   insert_buffer -net clk_core_root_out -buffer_cell BUFx12_ASAP7_75t_L \
     -location [list [expr {$corner_x + 3.0}] [dict get $trunk_y clk_core]] \
     -buffer_name clk_core_root_delay_$root_buffers -net_name clk_core_root_delay

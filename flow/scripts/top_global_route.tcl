@@ -10,9 +10,11 @@ set block [ord::get_db_block]
 set instances_before [llength [$block getInsts]]
 
 # layers
-# M2 keeps 45% of its tracks free for pin access under the dense flop rows, and the clock nets stay on
-# M4 to M7, where their rule is drawn for M5 and M6; over the partitions only M7 is free
-set_routing_layers -signal M2-M7 -clock M4-M7
+# M2 keeps 45% of its tracks free for pin access under the dense flop rows; over the partitions only M7
+# is free
+# the clock nets start at M5, so that the trunks run east on M6 at about 12 ohm/um under their rule's
+# double spacing; on M4 they had 20 ohm/um and no rule, and took 45 ps a 100 um stage at SS (top_second_route)
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15

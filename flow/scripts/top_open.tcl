@@ -86,17 +86,24 @@ proc check_top_constraints {} {
 # along the band no time in the functional mode, where sign-off holds it low; the flow gives its paths a
 # second cycle, which the 10 ns shift clock covers many times over, and no hold check
 # test_mode is held low, since it opens the reset bypass, whose paths sign-off times only in shift mode
+# the reset pins drop their hold check in the functional mode, where they are asynchronous, while the
+# shift mode times them on the shift clock, so the flow gives them that clock's hold check to repair the
+# wire into the synchronizers' first stage
 proc read_top_constraints {} {
   read_constraints
   set_case_analysis 0 [get_ports test_mode]
   set_multicycle_path 2 -setup -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
+
+  set resets [get_ports {rst_core_n rst_ctrl_n}]
+  unset_path_exceptions -hold -from $resets
+  set_input_delay {*}[at_mean_arrival clk_core] -min 0 $resets
 }
 
 # repair_design leaves a net under case analysis alone, so test_mode is freed while it runs
 proc repair_top_design {} {
   unset_case_analysis [get_ports test_mode]
-  # a long scan link in the band came out 6 ps over the 320 ps slew limit once extracted
-  repair_design -slew_margin 10
+  # extracted slews on long band nets came out up to 20% over this estimate (top_second_route)
+  repair_design -slew_margin 25 -max_wire_length 120
   set_case_analysis 0 [get_ports test_mode]
 }

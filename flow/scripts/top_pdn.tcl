@@ -25,7 +25,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # partitions
 # their supply pins are M6 straps, which the M7 straps above join by vias
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells osudm_part -halo {1.08 0.54 1.08 0.54}
+# the rows stop 0.54 um short of a partition, so the grid's halo there is half of that, to let the M5
+# straps reach the outer rail of the last row; with the full 0.54 um that rail was fed only from the
+# channels, and dropped 2.98% of VDD halfway between them (top_second_route)
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells osudm_part -halo {1.08 0.27 1.08 0.27}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 pdngen
