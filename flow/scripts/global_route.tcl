@@ -35,7 +35,8 @@ foreach corner $::env(CORNERS) {
 
 # repair on global-route parasitics
 global_route -start_incremental
-repair_design
+# extracted slew at FF came out 4% over this estimate on a BUFx10 net of fanout 82 in part_fifth_route
+repair_design -slew_margin 10
 repair_timing -setup
 # extracted hold at FF came out up to 17 ps worse than this estimate on a scan input port's long wire in
 # part_third_route, so repair leaves the clock tree stage's 18 ps

@@ -42,7 +42,7 @@ The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so 
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (its verdict SIGNOFF PASS is the only sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 with pytest, and Rumur for the Murphi models. The sign-off command is the project's sign-off and is used as installed. The project's own scripts cover only what it does not measure: the scan shift, the four-state simulation, the clock report, flat timing, starting utilization, the SLVT share and the IR drop of both levels added per rail.
+The project needs the installed sign-off command `signoff` (its verdict SIGNOFF PASS is the only sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 with pytest, and Rumur for the Murphi models. The sign-off command is the project's sign-off and is used as installed. The project's own scripts cover only what it does not measure: the scan shift and the scan-input proof, the four-state simulation, the clock report, flat timing, starting utilization, the SLVT share and the IR drop of both levels added per rail.
 
 ## Use
 
@@ -51,9 +51,10 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | `make ci` | the test command: the model's tests, the four-state runs (and the runs that must fail), the testbench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with the floorplan check, and `signoff run --early` on the placed partition and the top's netlist |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each with `--record`, and every own check; hours, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=top` judges one level again |
 | `make final-part` | the partition through placement, clock trees, routing and the final database and GDS in `build/osudm_part/` |
-| `make handoff` | the hand-off views in `build/handoff/<level>/` (doc/integration.rst) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/<level>/` (doc/integration.rst) |
 | `make final-top` | the top from its netlist to GDS, with the partition from its views |
 | `make scan-part`, `make scan-top` | the shift through every scan chain of a level's final netlist |
+| `make scan-inputs-part`, `make scan-inputs-top` | the proof that scan links carry no functional path while `scan_en` is low, on which the functional mode's setup false paths to them rest |
 | `make fourstate`, `make fourstate-netlist` | the four-state Icarus runs of both levels' RTL, and of the routed partition |
 | `make clock-part`, `make clock-top`, `make flat-timing` | insertion and skew, and flat timing of the top with the partitions' netlists and parasitics |
 | `make util-part`, `make util-top`, `make slvt-part`, `make slvt-top`, `make ir-sum` | starting utilization, SLVT share, and the IR drop of both levels per rail |
