@@ -87,6 +87,22 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 450.0 mW at TT
+   * - `part_fifth_route <part_fifth_route.rst>`_
+     - partition GDS, sign-off run
+     - +10.0 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 55.6 mW at TT
+   * - `top_trial_m6 <top_trial_m6.rst>`_
+     - top detailed route (flow extraction)
+     - 0.0 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0 (router)
+     -
    * - `function_checks <function_checks.rst>`_
      - RTL
      -
