@@ -97,7 +97,7 @@ The AXI4-Lite slave has 32-bit data and an 18-bit byte address, and handles one 
 Scan
 ----
 
-The block has eight scan chains from ``scan_in[k]`` to ``scan_out[k]`` on the west edge. They shift at 100 MHz with ``scan_en`` and ``test_mode`` high. Chain *k* runs through the top's own segment *k* and then through chain *k* of partitions 0 to 7. Each segment ends in a lockup latch, and a chain may invert the data, since the kit's scan flops have an inverting output. ``test_mode`` opens the control clock gate and bypasses the reset synchronizers, so every flop is on ``clk_core``. In functional operation ``scan_en`` and ``test_mode`` are held low. The tester reads ``scan_out`` only while shifting, so the functional constraints check its hold time but not its setup time.
+The block has eight scan chains from ``scan_in[k]`` to ``scan_out[k]`` on the west edge. They shift at 100 MHz with ``scan_en`` and ``test_mode`` high. Chain *k* runs east through chain *k* of partitions 0 to 7 and then back west through the top's own segment *k*. Each segment ends in a lockup latch, and a chain may invert the data, since the kit's scan flops have an inverting output. ``test_mode`` opens the control clock gate and bypasses the reset synchronizers, so every flop is on ``clk_core``. In functional operation ``scan_en`` and ``test_mode`` are held low. The tester reads ``scan_out`` only while shifting, so the functional constraints check its hold time but not its setup time.
 
 Abutment
 --------

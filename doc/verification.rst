@@ -246,9 +246,9 @@ each was seen to fail once on a bad input, as the last column says.
        the Liberty next-state function is evaluated over all inputs, and SI has no effect on it while SE is 0. In
        the final netlists every scan input of a partition reaches only SI pins, through buffers and inverters, and
        every SE pin (at the top also every partition's ``scan_en`` pin) is driven from ``scan_en`` through buffers
-       and an even number of inverters. Each scan output is driven only from its lockup latch. At the top, each of
-       the 64 links from a lockup latch or a partition's scan output is the only source and the only sink of the
-       next partition's scan input, and the top's scan outputs come only from the last partition.
+       and an even number of inverters. Each scan output is driven only from its lockup latch. At the top, each partition's scan output is the only source of
+       the next partition's scan input, or for the last partition of the SI pin that starts the top's own segment,
+       and each of them is its only sink. The top's scan outputs come only from its lockup latches.
      - ``scan-inputs-bad``: one scan input also wired to the D pin of a scan flop
    * - ``fourstate``
      - Icarus runs of each level from known inputs, with the resets released for four cycles and then both asserted

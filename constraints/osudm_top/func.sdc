@@ -33,6 +33,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out*}]
 # and their hold check kept
 set_false_path -setup -to [get_ports {scan_out*}]
 
-# a partition's scan input reaches only the SI pins of its scan flops, which ignore it while scan_en is
-# low (make scan-inputs-part), so the links into the partitions keep only their hold check here
-set_false_path -setup -to [get_pins -of_objects [get_cells u_part*] -filter "name =~ scan_in*"]
+# a partition's scan output reaches only the next partition's scan input or the first flop of the top's
+# segment, and both lead only to SI pins, which the scan flops ignore while scan_en is low (make
+# scan-inputs-top), so these links keep only their hold check here
+set_false_path -setup -through [get_pins -of_objects [get_cells u_part*] -filter "name =~ scan_out*"]

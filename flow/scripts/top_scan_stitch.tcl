@@ -5,11 +5,11 @@ read_previous_stage
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count 8
-set first_partition [$block findInst u_part0]
+set last_partition [$block findInst u_part7]
 
 # the scan flops by location
-# they are cut into eight strips of equal count from west to east, and each chain runs east through
-# every second flop of its strip and back west through the others, so it starts and ends at the west end
+# they are cut into eight strips of equal count from west to east, and each chain runs west through its
+# strip, from partition 7's scan output back to the scan output pins on the west edge
 # the control-clock flops of a strip come first, so that a chain passes between the two clock trees once
 set flops {}
 foreach inst [$block getInsts] {
@@ -34,20 +34,10 @@ set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
   set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set outward {}
-  set homeward {}
-  set index 0
-  foreach entry [lrange $flops $first $last] {
-    if {$index % 2 == 0} {
-      lappend outward [lindex $entry 2]
-    } else {
-      set homeward [linsert $homeward 0 [lindex $entry 2]]
-    }
-    incr index
-  }
   set ctrl_flops {}
   set core_flops {}
-  foreach flop [concat $outward $homeward] {
+  foreach entry [lsort -integer -decreasing -index 0 [lrange $flops $first $last]] {
+    set flop [lindex $entry 2]
     if {[[[$flop findITerm CLK] getNet] getName] eq "clk_ctrl"} {
       lappend ctrl_flops $flop
     } else {
@@ -58,15 +48,45 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # stitching
-# scan_in[k] reaches partition 0 through its port buffer; the segment and its lockup latch go in between
+# scan_in[k] reaches partition 0 as in the RTL. Partition 7's scan_out[k] ran back west to the scan_out[k]
+# port buffer through repeaters, which are removed; the segment and its lockup latch take their place
 set report [open [file join $::env(LEVEL_DIR) scan_chains.txt] w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set partition_input [$first_partition findITerm "scan_in\[$chain\]"]
-  set previous [$partition_input getNet]
-  if {$previous eq "NULL"} {
-    error "u_part0/scan_in\[$chain\] is not connected"
+  set partition_output [$last_partition findITerm "scan_out\[$chain\]"]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set port_driver [$port_net getFirstOutput]
+  if {$port_driver eq "NULL"} {
+    error "scan_out\[$chain\] has no driver"
   }
-  $partition_input disconnect
+  set port_buffer [$port_driver getInst]
+  if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+    error "scan_out\[$chain\] is driven by [$port_buffer getName], not by its port buffer"
+  }
+
+  # repeaters between the partition pin and the port buffer
+  set net [$partition_output getNet]
+  set repeaters {}
+  while {$net ne [[$port_buffer findITerm A] getNet]} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      error "u_part7/scan_out\[$chain\] does not reach its port buffer through repeaters alone"
+    }
+    set repeater [[lindex $loads 0] getInst]
+    lappend repeaters $repeater
+    set net [[$repeater findITerm Y] getNet]
+  }
+  set old_nets [list [$partition_output getNet]]
+  foreach repeater $repeaters {
+    lappend old_nets [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+  }
+  $partition_output disconnect
+  [$port_buffer findITerm A] disconnect
+  foreach old_net $old_nets {
+    odb::dbNet_destroy $old_net
+  }
+  set previous [odb::dbNet_create $block "scan_return_$chain"]
+  $partition_output connect $previous
 
   set flops_of_chain [lindex $chains $chain]
   foreach flop $flops_of_chain {
@@ -77,9 +97,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # lockup latch
-  # the low-phase latch holds the last flop's output until the falling edge, which gives partition 0
-  # half a period of hold margin across the clock skew between the levels; it stands at partition 0's
-  # pin, so that the wire back from the east end of the band is timed over a whole period
+  # the low-phase latch holds the last flop's output until the falling edge, which gives the tester half a
+  # period of hold margin; it stands beside the port buffer
   set last_flop [lindex $flops_of_chain end]
   regexp {_ASAP7_75t_(\w+)$} [[$last_flop getMaster] getName] -> vt
   set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$vt] "scan_lockup_$chain"]
@@ -87,12 +106,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$latch findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
   set latch_output [odb::dbNet_create $block "scan_lockup_${chain}_q"]
   [$latch findITerm Q] connect $latch_output
-  $partition_input connect $latch_output
-  lassign [$partition_input getAvgXY] found x y
-  $latch setLocation $x [expr {$y - round(2.0 * [$block getDbUnitsPerMicron])}]
+  [$port_buffer findITerm A] connect $latch_output
+  lassign [$port_buffer getLocation] x y
+  $latch setLocation [expr {$x + round(2.0 * [$block getDbUnitsPerMicron])}] $y
   $latch setPlacementStatus PLACED
 
-  puts $report "chain $chain: [llength $flops_of_chain] flops from [[lindex $flops_of_chain 0] getName] to [$last_flop getName], lockup [$latch getName], then u_part0/scan_in\[$chain\]"
+  puts $report "chain $chain: u_part7/scan_out\[$chain\] ([llength $repeaters] repeaters removed), then [llength $flops_of_chain] flops from [[lindex $flops_of_chain 0] getName] to [$last_flop getName], lockup [$latch getName], then scan_out\[$chain\]"
 }
 close $report
 global_connect
