@@ -212,7 +212,8 @@ estimate_parasitics -placement
 # the two trunks to one arrival at the partition pins
 # the control trunk has the clock gate at its root, so the core trunk gets buffers at its root until its
 # mean arrival at the partition pins at the slow corner is within 5 ps of the control trunk's. Routed on
-# M6, the control trunk came out 17 to 26 ps behind the core trunk where this estimate had them equal, so
+# M6, the control trunk came out 17 to 26 ps behind the core trunk where this estimate had them equal
+# (top_trial_m6), so
 # the core trunk aims 20 ps behind the estimated control trunk
 set routed_ctrl_lag 20.0
 set core_pins [lmap name $partitions {format %s/clk_core $name}]
