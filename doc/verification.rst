@@ -242,13 +242,15 @@ each was seen to fail once on a bad input, as the last column says.
        exactly the traced length, with the traced polarity. The chains together hold every scan flop of the level.
      - ``scan-part-cut``: one scan input tied low, which leaves chain 6 broken and 362 flops out
    * - ``scan-inputs-part``, ``scan-inputs-top``
-     - The proof behind the functional mode's setup false paths to the scan links. For every scan flop type in use,
+     - The proof behind the functional mode's setup false paths on the scan links. For every scan flop type in use,
        the Liberty next-state function is evaluated over all inputs, and SI has no effect on it while SE is 0. In
-       the final netlists every scan input of a partition reaches only SI pins, through buffers and inverters, and
-       every SE pin (at the top also every partition's ``scan_en`` pin) is driven from ``scan_en`` through buffers
-       and an even number of inverters. Each scan output is driven only from its lockup latch. At the top, each partition's scan output is the only source of
-       the next partition's scan input, or for the last partition of the SI pin that starts the top's own segment,
-       and each of them is its only sink. The top's scan outputs come only from its lockup latches.
+       the final netlists every scan input of a partition reaches only SI pins through buffers and inverters, and
+       each partition scan output is driven only from its lockup latch. Every SE pin, and at the top every
+       partition's ``scan_en`` pin, is driven from ``scan_en`` through buffers and an even number of inverters. At
+       the top, each ``scan_in`` port drives only partition 0's scan input. Each partition's scan output has one
+       sink, the next partition's scan input or, for partition 7, the SI pin that starts the top's own segment.
+       Each segment is traced from flop to flop to its lockup latch, and the segments together hold every scan
+       flop of the top. Each top ``scan_out`` port is driven only from its lockup latch, which drives nothing else.
      - ``scan-inputs-bad``: one scan input also wired to the D pin of a scan flop
    * - ``fourstate``
      - Icarus runs of each level from known inputs, with the resets released for four cycles and then both asserted
@@ -289,6 +291,10 @@ Left unchecked
 * The exact cycle of the divider phase after both resets is not checked, only that ``ctrl_phase`` keeps alternating and
   that the master works in the new phase. The phases seen are printed.
 * The bounds on internal delays above are the bench's, not the specification's.
+* Flat timing keeps only the top's side of a net that crosses a partition pin. The partition's side of each clock
+  pin's net, 75 um of M5 to the first tree buffer (about 1.4 kOhm and 8 fF, some 11 ps at SS), is therefore left
+  out, and the partitions' registers are read that much early. Read without the top's side instead, those nets
+  had no parasitics at all.
 
 Mutants
 -------

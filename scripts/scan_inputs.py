@@ -504,8 +504,12 @@ class Netlist:
             bit = self.net(instance, self.cells[instance.cell].inputs[0])
 
 
+def instance_name(instance):
+    return instance.name.lstrip("\\")
+
+
 def pin_name(instance, pin, index=None):
-    name = instance.name.lstrip("\\")
+    name = instance_name(instance)
     return f"{name}/{pin}" if index is None else f"{name}/{pin}[{index}]"
 
 
@@ -625,6 +629,7 @@ def check_partition(netlist, say):
 def check_top(netlist, say):
     module = netlist.module
     problems = []
+    scan_in = port_bits(module, "scan_in")
     scan_out = port_bits(module, "scan_out")
     port_bits(module, "scan_en")
     partitions = {}
@@ -638,16 +643,18 @@ def check_top(netlist, say):
         raise SetupError(f"partition instances {sorted(partitions)} are not numbered from 0 without gaps")
     last = len(partitions) - 1
     chains = len(scan_out)
+    if len(scan_in) != chains:
+        raise SetupError(f"{module.name} has {len(scan_in)} scan inputs and {chains} scan outputs")
     flops = [instance for instance in module.instances if netlist.kind(instance) == "scan flop"]
     latches = {instance.name: instance for instance in module.instances if LOCKUP_LATCH.match(instance.name)}
     say(f"{module.name}: {len(module.instances)} cells, {len(partitions)} partitions, {len(flops)} scan flops "
         f"of its own, {len(latches)} lockup latches")
 
-    def expect_sinks(source, wanted):
-        sinks, _ = netlist.forward(netlist.outputs.get((source[1].name, source[2], source[3])))
+    def expect_sinks(bit, source, wanted):
+        sinks, _ = netlist.forward(bit)
         found = [sink_name(sink) for sink in sinks]
         if found != [wanted]:
-            problems.append(f"{origin_name(source)} feeds {', '.join(found) or 'nothing'}, not only {wanted}")
+            problems.append(f"{source} feeds {', '.join(found) or 'nothing'}, not only {wanted}")
             return False
         return True
 
@@ -660,69 +667,117 @@ def check_top(netlist, say):
     for number, partition in sorted(partitions.items()):
         lengths = []
         inversions = []
-        sources = []
         for chain in range(chains):
             pin = pin_name(partition, "scan_in", chain)
             origin, passed, inverted = netlist.backward(netlist.net(partition, "scan_in", chain))
             if number == 0:
-                if origin[0] != "pin" or origin[1].name not in latches or origin[2] != "Q" \
-                        or netlist.kind(origin[1]) != "latch":
-                    problems.append(f"{pin} is driven by {origin_name(origin)}, not from a lockup latch of the top "
-                                    f"through buffers and inverters")
-                    continue
-                source = origin
+                source = ("port", scan_in[chain])
+                source_bit = scan_in[chain]
             else:
                 source = ("pin", partitions[number - 1], "scan_out", chain)
-                if origin_name(origin) != origin_name(source):
-                    problems.append(f"{pin} is driven by {origin_name(origin)}, not from {origin_name(source)} "
-                                    f"through buffers and inverters")
-                    continue
-            if expect_sinks(source, f"{pin} ({partition.cell})"):
+                source_bit = netlist.outputs.get((partitions[number - 1].name, "scan_out", chain))
+            if origin_name(origin) != origin_name(source):
+                problems.append(f"{pin} is driven by {origin_name(origin)}, not from {origin_name(source)} "
+                                f"through buffers and inverters")
+                continue
+            if expect_sinks(source_bit, origin_name(source), f"{pin} ({partition.cell})"):
                 links += 1
                 lengths.append(len(passed))
                 inversions.append(inverted)
-                sources.append(pin_name(source[1], source[2], source[3]))
         if lengths:
             if number:
                 names = f"{partitions[number - 1].name}/scan_out[{chains - 1}:0]"
-            elif sources == [f"scan_lockup_{chain}/Q" for chain in range(chains)]:
-                names = f"scan_lockup_0 .. scan_lockup_{chains - 1} (Q)"
             else:
-                names = ", ".join(sources)
+                names = f"ports scan_in[{chains - 1}:0]"
             say(f"    {partition.name}/scan_in[{chains - 1}:0] {summary(names, lengths, inversions)}")
     say(f"    {links} links of {len(partitions) * chains}")
 
-    say("  scan outputs of the top")
-    lengths = []
-    inversions = []
+    say(f"  links from {partitions[last].name}/scan_out to the top's segments, each segment to its lockup latch")
+    on_segments = set()
+    for chain in range(chains):
+        source = pin_name(partitions[last], "scan_out", chain)
+        sinks, passed = netlist.forward(netlist.outputs.get((partitions[last].name, "scan_out", chain)))
+        starts = [sink for sink in sinks if sink[0] == "pin" and sink[2] == "SI" and netlist.kind(sink[1]) == "scan flop"]
+        if len(sinks) != 1 or len(starts) != 1:
+            problems.append(f"{source} feeds {', '.join(sink_name(sink) for sink in sinks) or 'nothing'}, "
+                            f"not only the SI pin of a scan flop of the top")
+        if len(starts) != 1:
+            continue
+        first = starts[0][1]
+
+        # segment trace
+        # a scan flop's output also feeds functional logic, so the next link is the one SI or lockup input it reaches
+        flop = first
+        segment = []
+        end = None
+        while True:
+            if flop.name in on_segments:
+                problems.append(f"segment {chain} runs into {pin_name(flop, 'SI')}, which is already on a segment")
+                break
+            segment.append(flop)
+            on_segments.add(flop.name)
+            following = []
+            for pin in netlist.cells[flop.cell].outputs:
+                found, _ = netlist.forward(netlist.outputs.get((flop.name, pin, None)))
+                following += [sink for sink in found if sink[0] == "pin"
+                              and ((sink[2] == "SI" and netlist.kind(sink[1]) == "scan flop")
+                                   or (sink[2] == "D" and sink[1].name in latches))]
+            if not following:
+                problems.append(f"segment {chain} ends at {instance_name(flop)} ({flop.cell}), whose output reaches "
+                                f"no SI pin and no lockup latch")
+                break
+            if len(following) > 1:
+                problems.append(f"segment {chain} forks at {instance_name(flop)} ({flop.cell}), whose output reaches "
+                                f"{', '.join(sink_name(sink) for sink in following)}")
+                break
+            if following[0][2] == "D":
+                end = following[0][1]
+                break
+            flop = following[0][1]
+        if end is None:
+            continue
+        if end.name != f"scan_lockup_{chain}":
+            problems.append(f"segment {chain} from {pin_name(first, 'SI')} ends in {end.name}, not in scan_lockup_{chain}")
+            continue
+        say(f"    {source:<20} through {plural(len(passed), 'cell')} to {pin_name(first, 'SI')} ({first.cell}), "
+            f"{plural(len(segment), 'flop')} to {end.name}")
+    if len(on_segments) != len(flops):
+        problems.append(f"{len(flops) - len(on_segments)} scan flops of the top are on no segment that starts at "
+                        f"{partitions[last].name}/scan_out")
+    say(f"    {len(on_segments)} of {len(flops)} scan flops on the segments")
+
+    say("  lockup latches and scan outputs")
     for chain, port in enumerate(scan_out):
-        source = ("pin", partitions[last], "scan_out", chain)
+        name = f"scan_lockup_{chain}"
+        latch = latches.get(name)
+        if latch is None:
+            problems.append(f"no lockup latch {name} for {port}")
+            continue
+        if netlist.kind(latch) != "latch" or netlist.cells[latch.cell].outputs != ["Q"]:
+            problems.append(f"lockup latch {name} is a {latch.cell}, not a latch with output Q")
+            continue
+        expect_sinks(netlist.outputs.get((name, "Q", None)), f"lockup latch {name}", f"port {port}")
         origin, passed, inverted = netlist.backward(port)
-        if origin_name(origin) != origin_name(source):
-            problems.append(f"{port} is driven by {origin_name(origin)}, not from {origin_name(source)} through "
-                            f"buffers and inverters")
-        elif expect_sinks(source, f"port {port}"):
-            lengths.append(len(passed))
-            inversions.append(inverted)
-    if lengths:
-        say(f"    scan_out[{chains - 1}:0] {summary(f'{partitions[last].name}/scan_out[{chains - 1}:0]', lengths, inversions)}")
-    for name, latch in sorted(latches.items()):
-        sinks, _ = netlist.forward(netlist.outputs.get((name, "Q", None)))
-        if not sinks or any(sink[0] != "pin" or sink[1] is not partitions[0] or sink[2] != "scan_in" for sink in sinks):
-            problems.append(f"lockup latch {name} feeds {', '.join(sink_name(sink) for sink in sinks) or 'nothing'}, "
-                            f"not only {partitions[0].name}/scan_in")
+        if origin[0] != "pin" or origin[1] is not latch or origin[2] != "Q":
+            problems.append(f"{port} is driven by {origin_name(origin)}, not from {name}/Q through buffers "
+                            f"and inverters")
+            continue
+        say(f"    {port:<12} from {name} ({latch.cell}) through {plural(len(passed), 'cell')}, "
+            f"{plural(inverted, 'inverter')}")
+    if len(latches) != chains:
+        problems.append(f"{len(latches)} lockup latches for {chains} scan outputs")
 
     problems += check_enables(netlist, [(instance, "SE", None) for instance in flops], "scan flop SE pins", say)
     problems += check_enables(netlist, [(partition, "scan_en", None) for partition in partitions.values()],
                               "partition scan_en pins", say)
 
     say("  setup checks that these links cover in functional mode")
-    say(f"    to {partitions[1].name} .. {partitions[last].name}/scan_in[*] from the scan_out of the partition before "
-        f"({last * chains} links)")
-    say(f"    to {partitions[0].name}/scan_in[*] from the top's lockup latches ({chains} links)")
-    say(f"    to the top's scan_out[*] from {partitions[last].name}/scan_out ({chains} links)")
-    say(f"    to the scan_out[*] of every partition, which feed only these links "
-        f"({len(partitions) * chains} pins)")
+    say(f"    through {partitions[0].name} .. {partitions[last - 1].name}/scan_out[*] to the next partition's "
+        f"scan_in[*] ({last * chains} links)")
+    say(f"    through {partitions[last].name}/scan_out[*] to the SI pin that starts the top's segment "
+        f"({chains} links)")
+    say(f"    not the links from the top's scan_in[*] to {partitions[0].name}/scan_in[*], which keep their setup "
+        f"check ({chains} links)")
     return problems
 
 
@@ -809,8 +864,9 @@ def main():
         write_report()
         return 1
     if below:
-        say("With scan_en held at 0 (functional mode), no value on a partition scan input or scan output link reaches "
-            "any register's next state, so the dropped setup checks cannot hide a functional path.")
+        say("With scan_en held at 0 (functional mode), a value through a partition's scan output reaches only the next "
+            "partition's scan input or the SI pin that starts the top's segment, and so no register's next state. "
+            "The setup checks dropped through these pins cannot hide a functional path.")
     else:
         say(f"With scan_en held at 0 (functional mode), no value on scan_in of {top.name} reaches any register's next "
             f"state, and scan_out carries only its lockup latches. The links between partitions are proved on the "
