@@ -35,7 +35,10 @@ foreach corner $::env(CORNERS) {
 
 # repair on global-route parasitics
 global_route -start_incremental
-# extracted slew at FF came out 4% over this estimate on a BUFx10 net of fanout 82 in part_fifth_route
+# a BUFx10 net of fanout 82, routed mostly on M2 and M3, reached 332 ps of slew at its far loads once
+# extracted, against 320 ps, where this estimate saw far less (part_fifth_route). The flow alone caps
+# fanout at 48, so that such nets are split into shorter branches
+set_max_fanout 48 [current_design]
 repair_design -slew_margin 10
 repair_timing -setup
 # extracted hold at FF came out up to 17 ps worse than this estimate on a scan input port's long wire in
