@@ -119,12 +119,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # control tree to the core tree's latency
-# the control tree has under a hundred sinks and comes out about 150 ps faster than the core tree, so a
+# the control tree has under a hundred sinks and comes out about 100 ps faster than the core tree, so a
 # chain of small buffers goes in at its root until its mean arrival at the slow corner is within 10 ps.
-# The placement estimate reads the core tree about 40 ps slower than its routed extraction (part_full,
-# part_third_route), while the control tree, mostly this chain, reads the same, so the chain aims 40 ps
-# below the estimated core mean
-set routed_core_gain 40.0
+# With the top's driver on the clock pins the placement estimate of the core tree matches its routed
+# extraction (190.5 and 189.7 ps in part_sixth_route); the 40 ps by which the estimate had read it slow
+# came from the BUFx2 driving the long pin net
+set routed_core_gain 0.0
 set slow_corner [lindex $::env(CORNERS) 0]
 set ctrl_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks clk_ctrl] sources] 0]]]
 lassign [$ctrl_port getFirstPinLocation] found ctrl_x ctrl_y
