@@ -35,11 +35,7 @@ foreach corner $::env(CORNERS) {
 
 # repair on global-route parasitics
 global_route -start_incremental
-# a BUFx10 net of fanout 82, routed mostly on M2 and M3, reached 332 ps of slew at its far loads once
-# extracted, against 320 ps, where this estimate saw far less (part_fifth_route). The flow alone caps
-# fanout at 48, so that such nets are split into shorter branches
-set_max_fanout 48 [current_design]
-repair_design -slew_margin 10
+repair_design
 repair_timing -setup
 # extracted hold at FF came out up to 17 ps worse than this estimate on a scan input port's long wire in
 # part_third_route, so repair leaves the clock tree stage's 18 ps
