@@ -103,6 +103,30 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0 (router)
      -
+   * - `top_third_route <top_third_route.rst>`_
+     - make signoff, both levels
+     - 0 ps (top), +10.0 ps (partition)
+     - 0
+     - +8.9 ps (top), +10.3 ps (partition)
+     - 0
+     - 0
+     - 449.9 mW at TT
+   * - `part_seventh_route <part_seventh_route.rst>`_
+     - partition GDS, sign-off timing checks
+     - +3.0 ps (global route)
+     - 0
+     - +14.5 ps (global route)
+     - 0
+     - 0 (router)
+     -
+   * - `part_eighth_route <part_eighth_route.rst>`_
+     - partition GDS, sign-off run
+     - +18.3 ps
+     - 0
+     - +4.6 ps
+     - 0
+     - 0
+     - 55.6 mW at TT
    * - `function_checks <function_checks.rst>`_
      - RTL
      -
