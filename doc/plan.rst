@@ -266,7 +266,7 @@ The outline is a tall rectangle of 1:2 at a starting utilization of 46%, countin
      - 75.6 x 151.2 um, 11,431 um2
      - 5,214.9 / 0.46, rounded to whole sites, rows and tracks
 
-The outline was fixed from the first synthesis of the partition RTL (runs/part_trial_place.rst). The cells came out at 19,458 against the estimate of 26,000 and at 0.12 um2 each on average, so the core is smaller than the target above. ``CONNECTIONS`` stays at 512. It sets the number of macros and a few cells of bank decode, not the logic, so no value from 256 to 1,024 brings the cell count nearer the estimate, and the outline, columns and grid are drawn for 512. With the fixed outline the columns end 151.2 - 126 = 25.2 um above the south edge, which leaves the compactor and aligner a full-width band of 1,905 um2.
+The outline was fixed from the first synthesis of the partition RTL (runs/part_trial_place.rst). The cells came out at 19,458 against the estimate of 26,000 and at 0.12 um2 each on average, so the core is smaller than the target above. The planned size is corrected from that synthesis to 19,500 cells for the partition and 2,850 for the top's own logic (2,817 measured), and the sign-off limits count twice that, 39,000 and 5,700 cells. The die area is a goal at each level, at most 11,472 um2 for the partition (75.6 x 151.74 um) and 120,506 um2 for the top (717.552 x 167.94 um). ``CONNECTIONS`` stays at 512. It sets the number of macros and a few cells of bank decode, not the logic, so no value from 256 to 1,024 brings the cell count nearer the estimate, and the outline, columns and grid are drawn for 512. With the fixed outline the columns end 151.2 - 126 = 25.2 um above the south edge, which leaves the compactor and aligner a full-width band of 1,905 um2.
 
 The six macros stand in two columns flush with the west and east edges, each stacked down from the north edge. The counter macro is at the top, the state macro below it and the configuration macro lowest. Three 42 um macros take 126 um, so the columns end 172 - 126 = 46 um above the south edge. Measured from the south edge, the counter macros span 130 to 172 um, the state macros 88 to 130 um and the configuration macros 46 to 88 um.
 

@@ -37,3 +37,47 @@ slvt-top:
 ir-sum:
 	$(PYTHON) scripts/check_ir_sum.py --level $(PART_SIGNOFF) --level $(TOP_SIGNOFF) \
 	  --limit $(IR_DROP_MAX_PCT) --report $(REPORTS)/ir_sum.txt
+
+# each check once on a bad input, where it must fail
+# the routed partition stands in for its floorplan, the whole partition in SLVT for its layout, and
+# a copy of its sign-off folder with 1.6% of drop on each rail for the partition twice over
+BAD = $(REPORTS)/bad
+
+.PHONY: util-bad slvt-bad ir-sum-bad checks-bad
+checks-bad: util-bad slvt-bad ir-sum-bad
+
+expect_fail = status=0; $(1) || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "$(3)" $(2); then echo "$@: fails on the bad input as it must"; \
+	else echo "$@: status $$status on a bad input, not a failure"; exit 1; fi
+
+util-bad:
+	$(call expect_fail,$(check_cells) utilization --odb $(PART_FINAL_ODB) --target $(UTILIZATION_PCT) \
+	  --report $(BAD)/util_part.txt,$(BAD)/util_part.txt,^starting utilization.*FAIL$$)
+
+$(BAD)/slvt_part.odb: $(PART_FINAL_ODB) scripts/bad/slvt_swap.tcl
+	mkdir -p $(@D)
+	BAD_ODB_IN=$< BAD_ODB_OUT=$@ openroad -exit -no_init -no_splash -threads 1 scripts/bad/slvt_swap.tcl
+
+slvt-bad: $(BAD)/slvt_part.odb
+	$(call expect_fail,$(check_cells) slvt --odb $< --limit $(SLVT_MAX_PCT) --report $(BAD)/slvt_part.txt,$(BAD)/slvt_part.txt,^SLVT .*FAIL$$)
+
+ir-sum-bad:
+	rm -rf $(BAD)/ir_part
+	$(PYTHON) scripts/bad/ir_level.py $(PART_SIGNOFF) $(BAD)/ir_part --percent 1.6
+	$(call expect_fail,$(PYTHON) scripts/check_ir_sum.py --level $(BAD)/ir_part --level $(BAD)/ir_part \
+	  --limit $(IR_DROP_MAX_PCT) --report $(BAD)/ir_sum.txt,$(BAD)/ir_sum.txt,^VDD over all levels.*FAIL$$)
+
+# the nets with the least slew margin at SS and FF, on the sign-off parasitics
+SLEW_NETS = 10
+slew_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/osudm_part/config.mk WORK_HOME=$(abspath $(REPORTS)/slew_work) \
+	PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=1 SLEW_CORNER=$(1) SLEW_ODB=$(abspath $(PART_FINAL_ODB)) \
+	SLEW_SPEF=$(abspath $(PART_SIGNOFF))/parasitics/$(1).spef SLEW_SDC=$(PROJECT_ROOT)/constraints/osudm_part/func.sdc \
+	SLEW_NETS=$(SLEW_NETS) SLEW_REPORT=$(abspath $(REPORTS))/slew_part_$(1).txt \
+	run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/slew_margins.tcl RUN_LOG_NAME_STEM=slew_$(1)
+
+.PHONY: slew-part
+slew-part:
+	mkdir -p $(REPORTS)
+	$(call slew_session,SS)
+	$(call slew_session,FF)

@@ -47,6 +47,8 @@ step scan-inputs-part make scan-inputs-part
 step clock-part make clock-part
 step util-part make util-part
 step slvt-part make slvt-part
+step checks-bad make checks-bad
+step scan-inputs-bad make scan-inputs-bad
 fi
 
 # top

@@ -4,8 +4,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the specification's estimate of 26,000 cells
-cells = 52000
+# twice the planned size of 19,500 cells, which the first synthesis set in
+# place of the estimate of 26,000
+cells = 39000
 
 [limits]
 # the 3% per rail is shared between the levels: 2% here, 1% at the top
@@ -52,3 +53,9 @@ min = 23.8
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 13
+
+# the outline fixed from the first synthesis at 46% starting utilization:
+# a core of 75.6 x 151.2 um inside a die of 75.6 x 151.74 um
+[[goal]]
+figure = "die_area_um2"
+max = 11472

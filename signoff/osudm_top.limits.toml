@@ -4,8 +4,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the specification's estimate of 12,000 cells for the top's own logic
-cells = 24000
+# twice the planned size of 2,850 cells for the top's own logic, which the
+# first synthesis set in place of the estimate of 12,000
+cells = 5700
 
 [limits]
 # the 3% per rail is shared between the levels: 1% here, 2% in each partition
@@ -75,3 +76,10 @@ min = 23.8
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 13
+
+# the outline given by eight partition outlines in one row, channels of
+# 10.368 um, the west region, the south band and the north strip:
+# a die of 717.552 x 167.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 120506

@@ -17,8 +17,8 @@ The RTL is frozen at commit `1708156`, and a later change to it needs a reason f
 | hunt, any of 192 positions | found within 4,800 stream bytes | 4,783 | bench `hunt` (part_fourth_route) |
 | mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 (top), 28 of 30 and 20 of 20 (partition) | signoff `mutants`, commit `e07158b` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `coverage`, commit `e07158b` |
-| partition cells, first synthesis | 26,000 estimated | 19,458 | runs/synthesis.rst |
-| top cells of its own, first synthesis | 12,000 estimated | 2,817 | runs/synthesis.rst |
+| partition cells, first synthesis | 26,000 estimated, 19,500 planned after it, at most 39,000 | 19,458 | runs/synthesis.rst |
+| top cells of its own, first synthesis | 12,000 estimated, 2,850 planned after it, at most 5,700 | 2,817 | runs/synthesis.rst |
 | partition starting utilization | 46% | 46.16% | `make util-part`, part_fourth_route |
 | partition setup at SS, routed | 0 or better | +10.0 ps | part_sixth_route (top_third_route) |
 | partition hold at FF, routed | 0 or better | +10.3 ps | part_sixth_route (top_third_route) |
