@@ -98,3 +98,105 @@ The fixes are in the plan and the interface specification. The last column names
 Every testbench run named above passes on the RTL (runs/function_checks.rst), the Murphi models pass (doc/models.rst), and the floorplan check passes on the placed partition (runs/part_trial_place.rst). For S1, sign-off's gate-level simulation of all nine runs passed on the partition's synthesised and final netlists from three random start states and from all ones (runs/part_fourth_route.rst).
 
 One weakness of the S3 fix remains. A four-state simulation that holds both resets asserted from time zero leaves the toggle unknown, because the one-cycle clear is taken from a change that the simulation never sees. The toggle is known after the first joint reset that follows a cycle with either reset released, and in silicon it holds a value of either phase, which ``ctrl_phase`` shows. The four-state simulation (``make fourstate``) therefore starts with the resets released for four cycles, and its run with both resets asserted from time zero fails on ``ctrl_phase`` as expected (``make fourstate-bad``).
+
+Review of the ECOs
+------------------
+
+The two ECOs were reviewed in the same way before their patches were written, from the requirements, the plan and the sections of the interface specification on revisions B and C with the base sections that they refer to. Each entry is a case worked through that text, with the outcome that the text gives and whether it decides the case. An entry of severity none confirms a point where a fault was likely. In the entries *n* is the first stream byte of the third failed header, *p* its frame position, *e* the expected and *r* the received sequence number. The last column names the directed test of the ECO bench or the test in ``model/test_model.py`` that is to cover the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The restart at stream byte *n* + 1 reads bytes that the window has already overwritten. The third failed check is issued in the first cycle that holds byte *n* + 7, and that cycle's word can end at byte *n* + 30. The candidate at *n* + 1 is issued in the next cycle at the earliest, after a word that can end at *n* + 54, and the 48-byte window (stream byte *b* in window byte *b* mod 48) then holds bytes *n* + 7 to *n* + 54. A hunt gains only one byte on each full word, so the next five candidates also trail the newest byte by more than 47. In the case that ECO 1 is made for, a byte inserted ahead of the frames, the true header is at *n* + 1. With frames at position 25 and a byte inserted before the header at 409, the headers at 409, 601 and 793 fail, and the true header at 794 is checked with bytes 842 to 847 in place of 794 to 799. Position 26 comes round again only at the 193rd candidate (byte 5,594), 200 words later, which breaks the specification's bound of 192 checks. At full rate this happens in 6 of the 24 word phases for the first candidate and in one phase fewer for each of the next five. The design change's statement that the candidate at *n* + 1 "has not been dropped" from the window is wrong. Revision A's rule of at least 8 bytes after the failed header exists for this reason.
+     - serious
+     - The hunt resumes at stream byte *n* + 193, the first byte at or after *n* + 8 whose position is (*p* + 1) mod 192. This reads the requirement's "byte after the failed header" as a frame position, as revision A reads "byte zero", and it matches the plan's "position plus one". The reload becomes a constant step of 193 bytes with the window address and the position each plus one, and the first candidate is then issued at most 30 bytes behind the newest byte. Keeping *n* + 1 would need a window of at least 54 bytes, which does not fit the 300 cells of an ECO. Applied in the revision B text (loss of delineation, its example, the pipelined check, resets and the design change), in the reference model, whose restart for revisions B and C is the failed header plus 193, and in its four revision B tests.
+     - ``eco1 every position``, with the frames moved by 1, 26, 51, 76, 101 and 126 bytes ahead of the first failed header, so that a true header lies at each of the first six candidates of a restart at *n* + 1, in all 24 word phases. The model tests cannot show this fault, because the model checks candidates one after another with the whole stream at hand
+   * - E2
+     - The requirements give no acquisition time. The figure of 4,800 bytes is the specification's own bound from R1, 192 checks of 25 bytes each. Counted from *n*, the last of 192 candidates from *n* + 1 is at *n* + 4,776 and its header is complete at *n* + 4,783. With the restart of E1 these become *n* + 4,968 and *n* + 4,975, against *n* + 4,981 in revision A, whose restart lies up to 199 bytes after *n*. SYNC follows 192 bytes later in each case. No position is skipped or tried twice within the 192 checks.
+     - minor
+     - Applied. The revision B text gives the bound as 192 checks, as in revision A, whose text gives the 4,800 bytes, and the last candidate at *n* + 4,968 with its header complete at *n* + 4,975. ``test_hunt_after_a_restart_reaches_every_position`` finds the worst case at exactly *n* + 4,968.
+     - ``eco1 every position``, which reports the worst hunt in checks and in bytes from the first candidate, and ``test_hunt_after_a_restart_reaches_every_position``
+   * - E3
+     - Three failures in a row in SYNC with the frames in place. Each failed header drops its frame and increments ``CRC_ERRORS``, the third included, and the third also increments ``SYNC_LOSSES``. ``DROPPED`` is unchanged. ``STATUS`` reads HUNT with position 0 until a candidate passes, and alarm 0 is high from the loss until SYNC is entered again. A pass of the third check cancels the restart. The old position is candidate 23, so such a burst costs seven frames with the restart of E1 (three failed, three passed over by the hunt and the one found in HUNT), against six with the restart at *n* + 1.
+     - none
+     - None needed. The text decides every outcome. The model test now expects the restart of E1, with the header found at candidate 23.
+     - ``eco1 three failures``, which must read ``CRC_ERRORS``, ``SYNC_LOSSES``, ``DROPPED``, ``STATUS`` and ``IRQ_STATUS``, and ``test_three_failures_return_to_hunt_after_the_failed_header``, which checks the counters but not the alarm
+   * - E4
+     - Two failures, a pass, then failures. The pass sets the count to 0 whether its frame is delivered or dropped for its label or its enable bit, so fail, fail, pass, fail, fail stays in SYNC and the third failure after the pass returns to HUNT. ``CRC_ERRORS`` counts all five failures.
+     - none
+     - None needed. The text decides it.
+     - ``eco1 two failures and a pass``, which should make the passing header one of a disabled connection in one round, and ``test_two_failures_and_a_pass_keep_sync``
+   * - E5
+     - A failure in PRESYNC. Revision B leaves PRESYNC to revision A, so the state returns to HUNT at the failed header plus 25, nothing is counted and the count stays 0. The hunt goes on with the position that it would have tried next, so no position is skipped. A PRESYNC failure after a loss needs a header that passes by chance or a second move of the frames, and no ECO 1 test makes one.
+     - none
+     - None needed in the text. A round of ``eco1 three failures`` should move the frames again between the header found in HUNT and its PRESYNC check. ``test_presync_failure_in_revision_b_follows_revision_a`` was added to the model. It checks the PRESYNC failure of revision A on revision B, and one after a loss with the frames moved by 40 bytes.
+     - ``test_presync_failure_resumes_after_the_failed_header``, on revision A only. No revision B test covers it
+   * - E6
+     - A failed header at position 191. The first candidate has position 0, the first byte of the next 192-byte block. Its window address wraps too, from 47 to 0, and the address also wraps after failed headers at positions 47, 95 and 143, which the design change does not name.
+     - minor
+     - Applied. The design change names the wrap of the window address from 47 to 0, after a failed header at position 47, 95, 143 or 191, and that of the position from 191 to 0. ``test_hunt_restart_wraps_from_191_to_0`` checks both on the model's restart byte.
+     - ``eco1 wrap`` for position 191, ``eco1 every position`` for 47, 95 and 143, and ``test_hunt_restart_wraps_from_191_to_0``, which sees the position alone because the model has no window
+   * - E7
+     - A core reset during the count sets the count to 0 and restarts the hunt at stream byte 0, not after a failed header. A control reset changes neither. A count of 2 kept through a core reset would make the next single failure a loss.
+     - none
+     - None needed. The text decides it. ``test_core_reset_during_the_failure_count`` was added to the model, with a control reset that keeps a count of 2 and a core reset after which one failure keeps SYNC.
+     - No test covers it. No ECO 1 test resets with a count of 1 or 2, and the base runs do not aim a reset at the count
+   * - E8
+     - The testbench encodes revision A. Its reference has a failure limit of 8 and the restart at position 0, the ``errors`` run sends runs of 1 to 7 failed headers that keep SYNC, the ``hunt`` run sends chains of eight, and the verification document's reading of the restart and its note that ``spare`` is never set are those of revision A. Run on revisions B and C by the ECO sign-off, these runs fail on a correct patch.
+     - serious
+     - The bench's reference takes the revision, as the reference model's ``Partition(revision)`` does. The base runs keep their stimulus and are judged by the rules of the revision under test, and the readings and unchecked items of the verification document are given for each revision. Open. Only the verification document's two statements that ``spare`` is always 0 were changed, to name revision A. The bench and its reading of the restart are still those of revision A.
+     - the bench runs of both ECO sign-off configurations, and ``test_revision_a_still_needs_eight_failures`` for the model
+   * - E9
+     - The requirements estimate 2 flops for ECO 1 and the plan has two new flops join the nearest clock leaf and scan chain. The change as specified, and with the fix of E1, adds none. The failure count needs 2 bits instead of 3, so a resynthesised count loses a flop, and the ECO script would have to close a scan chain around it, which the plan does not provide for. The reload adds an increment modulo 48 and one modulo 192 to the candidate loop, no deeper than the existing step of 25, and that loop had 374.4 ps of slack in the trial placement against the 88.9 ps that the plan reserves (runs/part_trial_place.rst).
+     - minor
+     - The plan now says that ECO 1 removes the count's third flop and adds none, so its scan chain is one shorter and the ECO stage joins the chain across the removed flop.
+     - the scan shift simulation through every chain and the equivalence of ECO 1 to its changed RTL
+   * - E10
+     - Restart on the first frame. With ``spare`` 0, *r* = 0 and *e* not 0, the frame is delivered with ``tx_error`` 0, ``frames`` is incremented, ``seq_errors`` and ``seq_error`` are unchanged, and the row is written with ``expected`` 1, ``last`` 0 and ``spare`` 1. With *e* = 0 the frame is simply in sequence. In ``sequence_check`` the gap and repeat terms feed the registered flags, which give ``tx_error`` and the ``seq_errors`` count, and also the ``seq_error`` bit of the write-back. A patch that clears only the registered flags would set ``seq_error`` on a restart.
+     - none
+     - Applied. The design change names the gap and repeat terms (``sequence_gap`` and ``sequence_repeat``) and says that they feed ``tx_error``, the ``seq_errors`` count and the ``seq_error`` bit of the write-back alike.
+     - ``eco2 restart on first frame``, which must read ``STATE`` and ``STATE_HIGH`` after the restart, and ``test_restart_on_the_first_frame_after_enable``
+   * - E11
+     - A first frame that jumps anywhere but zero is a gap or repeat and sets ``spare``, so a jump to zero on the next frame is an error. A later jump to zero is a gap for *e* from 32,769 to 65,535 and a repeat for *e* from 1 to 32,768. The wrap from 65,535 to 0 has *e* = 0 and is in sequence on any frame. After a core reset *e* is 0, so a first frame numbered anything but 0 is a gap unless the host writes ``STATE`` first.
+     - none
+     - None needed. The text decides it.
+     - ``eco2 first frame jumps elsewhere``, ``eco2 later jump to zero``, ``test_first_frame_that_jumps_elsewhere_is_an_error`` and ``test_later_jump_to_zero_is_an_error``. A first frame with *r* = *e* = 0 is in ``test_restart_and_error_counted_exactly_once``. The wrap on a connection without its mark is covered only by the ``errors`` run on revision C, after E8
+   * - E12
+     - Rewrites and arming (R12). A configuration write that leaves ``enable`` at 1 does not write the state row, so ``spare`` stays 1 and a later jump to zero is an error. A connection enabled with ``seq_check`` 0 spends its mark on its first delivered frame, so turning the check on by a rewrite gives no restart. Only a write of ``enable`` 0 followed by ``enable`` 1 arms the mark again, and frames between the two are dropped and counted in ``DROPPED``. This reads the requirement's "first frame after the enable bit is set" literally and agrees with the plan, in which ``host_port_core`` is unchanged. The mutant that inverts the clear of ``spare`` in ``host_port_core`` survives on revision A only because ``spare`` is always 0 there.
+     - none
+     - None needed in the text. On revision C that mutant must be killed.
+     - ``eco2 rewrite does not re-arm``, which must include the disable and enable step as ``test_rewrite_of_an_enabled_connection_does_not_rearm`` does, and the mutant run of the ECO 2 sign-off. The check turned on later is in ``test_restart_and_error_counted_exactly_once``
+   * - E13
+     - An enabling write against a frame of the same connection, worked through ``host_port_core`` cycle by cycle. The operation starts in cycle *S* only if no PRESYNC or SYNC header check is at edge 4 in *S*, *S* - 1 or *S* - 2, it is abandoned if one arrives in *S* + 1 or *S* + 2, and it writes the configuration and state rows in the same cycle *S* + 2. A frame checked in *S* - 3 or earlier has written its state row by *S* - 1, and one checked in *S* + 3 or later reads both new rows. No frame sees the new ``enable`` with the old ``spare``, and none writes back over the clear. The text says that "a new frame" abandons the write, while every header check in PRESYNC or SYNC does so, of any connection and whether it passes or not.
+     - minor
+     - Applied. The first collision row of revision C names every header check in PRESYNC or SYNC, whatever its connection and outcome.
+     - ``make model`` in its second mode, in which every write-back sets the bit. No ECO 2 test aims the enabling write at each cycle of a frame of the same connection. The ``host`` run's enables over 16 offsets do so on revision C after E8
+   * - E14
+     - Resets in revision C. A core reset clears every row, so every connection is disabled with ``spare`` 0, and an enabling write that it cuts is abandoned. A control reset leaves the tables alone. An enabling write cut by a control reset either commits both rows in one cycle or is abandoned, so a connection is never enabled without the clear. The base rule for transfers says that the core side completes an operation that has read a macro, but one abandoned for a header check after the control reset is never started again, because the request has dropped. The outcome stays within what the text allows.
+     - minor
+     - Applied. The base rule for transfers cut by a control reset says that the core side completes a started operation unless a header check abandons it before its write, and that an abandoned operation is not started again. This agrees with ``host_port_core``, where the control reset drops the request and a start needs it.
+     - ``eco2 core reset`` and ``test_core_reset_clears_the_spare_bit``, which also applies a control reset. No test cuts an enabling write with a control reset
+   * - E15
+     - Counters. A restart is counted in ``frames`` alone, a gap or repeat in ``frames`` and ``seq_errors``, and a dropped frame in ``DROPPED`` alone, so each event is counted exactly once and no frame is both a restart and an error. The text adds that the host sees the last restart through ``last`` = 0, but ``last`` = 0 and ``expected`` = 1 also follow the wrap to 0 and a later jump to zero, so a restart leaves no trace of its own.
+     - minor
+     - Applied. The counters of revision C say that the host sees the mark through bit 1 of the held word, and that a restart leaves no other trace, because ``last`` = 0 and ``expected`` = 1 also follow the wrap from 65,535 and a later jump to zero.
+     - ``eco2 counters once`` and ``test_restart_and_error_counted_exactly_once``
+   * - E16
+     - Two connections interleaved, such as *c* and *c* + 256, which share a row address in different banks. Each mark is in its own row and bank. Frames of one connection are at least 192 stream bytes and so at least eight cycles apart, and the state row is read at edge 6 and written at edge 8, so the second frame reads the mark that the first one set without a bypass. An enabling write for one connection is held off, but not changed, by the other's header checks. The held word is shared by every row, so ``STATE`` and ``STATE_HIGH`` of one connection are read before those of the other.
+     - none
+     - None needed. The text decides it.
+     - ``eco2 counters once``, which should interleave *c* and *c* + 256 at full rate. ``test_restart_and_error_counted_exactly_once`` interleaves four connections, in one bank since the model has no banks
+   * - E17
+     - The ECO 2 change lies on the partition's slowest register paths in the trial placement, from the state macro output to the write-back flop of ``seq_error`` (119.4 ps of slack) and to the sequence flags (143.8 ps), while the plan reserves slack for ECO 1's loop alone (runs/part_trial_place.rst). The zero test of *r* comes from a register, so the change adds one gate at the end of the compare on both paths.
+     - minor
+     - Open until the ECO 2 partition is timed.
+     - setup at SS in the ECO 2 sign-off. No test before the patch
+
+The changes of E1, E2, E6, E13, E14 and E15 were made to the interface specification and the model before the RTL patches were written, and the plan took the decision of E9. E8 falls to the testbench patches of the ECOs, and E17 to the timing of the ECO 2 partition. The ECO tests named above are written with those patches, and the model tests are in place.

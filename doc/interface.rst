@@ -509,7 +509,7 @@ Each reset is asserted low, asynchronously, at the top pins. Each passes through
 
 Transfers and resets meet as follows.
 
-- While ``rst_ctrl_n`` is asserted the slave drives ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low. A transfer in progress when it is asserted gets no response. If it was a partition operation that had already read a macro, the partition's core side completes it, so a write may take effect and a ``COUNT`` snapshot's value is lost. An operation that had not yet read a macro is abandoned. After the reset ends the slave accepts no transfer in its first control cycle.
+- While ``rst_ctrl_n`` is asserted the slave drives ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low. A transfer in progress when it is asserted gets no response. The partition's request to its core side drops with the reset. The core side completes an operation that it has started, unless a header check abandons it before its write, in which case it is not started again. A write may therefore take effect, and a ``COUNT`` snapshot's value may be lost. An operation that had not yet started is abandoned. After the reset ends the slave accepts no transfer in its first control cycle.
 - While ``rst_core_n`` is asserted the slave does not accept a transfer to a partition address. It waits, with its ready signals low, until the reset ends. Transfers to the top's registers are taken as usual.
 - A partition transfer in progress when ``rst_core_n`` is asserted ends with SLVERR (and read data 0). Its operation is abandoned and may or may not have taken effect. Since the tables are cleared after the reset, the outcome is seen only in the partition registers.
 
@@ -554,3 +554,203 @@ Scan
 ----
 
 Each level has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high. In ``test_mode`` the control clock gate is open and the reset synchronizers are bypassed, so every flip-flop is on one clock. The reset synchronizers are not scanned. The scan flip-flops of ASAP7 have an inverting output, so a chain may invert the data, and each chain ends in a lockup latch. In functional operation ``scan_en`` and ``test_mode`` are held low.
+
+Revision B (ECO 1)
+------------------
+
+Revision B is revision A with a shorter loss of delineation and a hunt that resumes at the position after the failed header's. The sections above describe revision A. This section applies to revision B and to revision C, which includes it. Everything that it does not mention, including the first hunt after a core reset, PRESYNC, the address map, latency and throughput, is as in revision A. No register tells the revisions apart, and ``ID`` reads 0x05D0_0100 in all three, because both ECOs change the partition alone.
+
+Loss of delineation
+~~~~~~~~~~~~~~~~~~~
+
+In SYNC the partition counts the headers that fail in a row. A failure is a header checked in SYNC at the frame position whose CRC fails. A header checked in SYNC that passes sets the count to 0, whether its frame is then delivered or dropped for an unknown label or a disabled connection. The count is also 0 when SYNC is entered from PRESYNC and after a core reset. Checks in HUNT and PRESYNC, idle cycles, tag errors and host accesses do not change it.
+
+When the count reaches 3, the state becomes HUNT and the count returns to 0. The next candidate is stream byte *n* + 193, where *n* is the first byte of the third failed header. It is the first byte at or after *n* + 8 whose position follows that of the failed header, as revision A restarts at the first such byte of position 0. The hunt then follows the rule of revision A, so a failed candidate at byte *m* is followed by *m* + 25 and a candidate that passes leads to PRESYNC.
+
+The first candidate has position (*p* + 1) mod 192, where *p* is the frame position before the loss, so position 191 resumes at 0. The candidates *n* + 193 + 25 *k* for *k* = 0 to 191 take each of the 192 positions exactly once, because 25 and 192 have no common factor. The old position *p* is candidate *k* = 23, at stream byte *n* + 768. As in revision A a hunt finds a header at any position within 192 checks. The last candidate is at stream byte *n* + 4,968, and its header is complete at *n* + 4,975.
+
+.. list-table:: Example with frames at position 0 and failed headers at stream bytes 384, 576 and 768
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Check at stream byte
+     - State
+     - Outcome
+   * - 0, then 192
+     - HUNT, PRESYNC
+     - both pass, SYNC is entered at 192 and the count is 0
+   * - 384, 576
+     - SYNC
+     - fail, count 1 and 2, each frame dropped
+   * - 768
+     - SYNC
+     - fails, count 3, state HUNT, next candidate 961
+   * - 961, 986, ... 1511
+     - HUNT
+     - 23 candidates at positions 1, 26, ... 167 fail
+   * - 1536
+     - HUNT
+     - position 0 passes, PRESYNC, next check at 1728
+
+A header that passes between failures sets the count to 0, so the sequence fail, fail, pass, fail, fail keeps SYNC and a third failure after it is needed for a loss. The checks are pipelined as in revision A. The candidate moves to *n* + 193 when the check of the third header is issued, before its outcome is known, and a pass of that check moves it back to the next frame at *n* + 192. The outcome is therefore that of the sequential rule above.
+
+Registers and alarm
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Register or signal
+     - At a loss of delineation
+   * - ``CRC_ERRORS``
+     - incremented once for each header that fails in SYNC, the third one included
+   * - ``SYNC_LOSSES``
+     - incremented once for each change from SYNC to HUNT
+   * - ``DROPPED``
+     - unchanged, since a frame whose header fails is not counted there
+   * - ``STATUS``
+     - bits 1:0 read 0 (HUNT) and bits 15:8 read 0 from the loss until a candidate passes
+   * - alarm 0
+     - high from the loss until SYNC is entered again
+
+A read of ``CRC_ERRORS`` or ``SYNC_LOSSES`` in the cycle of the third failure follows the rule for RC registers, so the event is counted after the clear. A ``STATUS`` read returns the state before or after the loss. ECO 1 adds no other meeting of requests.
+
+Resets in revision B
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset sets the count to 0 and the delineator to HUNT with its first candidate at stream byte 0, as in revision A. The restart at *n* + 193 applies only to a loss of delineation. A control reset does not change the count or the delineation state.
+
+Design change for ECO 1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``delineator`` the failure limit is 3 instead of 8. The reload of the candidate on the last failure is a step of 193 bytes from the failed header, with its window address plus one (47 followed by 0) and its position plus one (191 followed by 0), instead of the step to the next position 0 at least 8 bytes after the header. The address wraps after a failed header at position 47, 95, 143 or 191. The reload is taken when the third failing check is issued, as the loop moves on as if every check in flight fails.
+
+The reload keeps the rule of revision A that the first candidate lies at or after *n* + 8, because a nearer restart is not possible. When the third check is issued the 48-byte window can already hold bytes up to *n* + 30, and in the next cycle, the first in which another candidate could be issued, up to *n* + 54, so bytes *n* + 1 to *n* + 6 may have been overwritten.
+
+Revision C (ECO 2)
+------------------
+
+Revision C is revision B with a sequence check that accepts a restart of the sequence numbers on a connection's first frame after it is enabled. This section applies to revision C only. Everything that it does not mention is as in revision B.
+
+First frame
+~~~~~~~~~~~
+
+The state row's ``spare`` bit (bit 33) marks the first frame. While it is 0, the next frame delivered for the connection is its first frame since the connection was enabled. Once it is 1, a frame has been delivered since then.
+
+.. list-table:: ``spare`` in revision C
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - ``spare``
+   * - configuration write with old ``enable`` 0 and new ``enable`` 1
+     - cleared to 0, in the same operation as the configuration write (as in revision A)
+   * - write-back of every delivered frame of the connection
+     - set to 1, whatever ``seq_check`` is and whatever the outcome of the sequence check
+   * - core reset
+     - cleared to 0 with the rest of the row
+   * - configuration write that leaves ``enable`` at 1 (for example a new ``conn_id``), or writes ``enable`` = 0
+     - kept (design review R12)
+   * - host write of ``STATE[c]``
+     - kept (as in revision A)
+   * - frame dropped for a disabled connection or unknown label, header that fails, control reset
+     - kept
+
+The first frame is therefore the first frame of the connection that is delivered after the write that enabled it. A connection enabled with ``seq_check`` = 0 uses its mark on its first frame too, so turning ``seq_check`` on later by a rewrite of the enabled row gives no restart. To arm the mark again the host writes ``enable`` = 0 and then ``enable`` = 1.
+
+Sequence check in revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Step 4 of the frame handling in `Lookup and sequence check`_ is replaced by the table below for a connection with ``seq_check`` = 1. *r*, *e* and *d* are as in revision A. A jump to zero is a received number *r* = 0 that differs from *e*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - ``spare``
+     - Received number
+     - Outcome
+   * - 0
+     - *r* = 0 and *e* is not 0
+     - restart: neither gap nor repeat
+   * - 0
+     - *r* = *e* (including *r* = *e* = 0)
+     - in sequence, as in revision A
+   * - 0
+     - any other
+     - gap or repeat as in revision A
+   * - 1
+     - any
+     - as in revision A, so a jump to zero is a gap when *e* is 32,769 to 65,535 and a repeat when *e* is 1 to 32,768
+
+With ``seq_check`` = 0 no frame has a gap or repeat, as in revision A. Step 5 writes ``spare`` = 1 instead of keeping it. ``expected``, ``last`` and ``seq_error`` are written as in revision A, so after a restart ``expected`` is 1, ``last`` is 0 and ``seq_error`` keeps its value.
+
+A restart is delivered like any frame, with ``tx_error`` = 0 on its eight words. A first frame whose number jumps anywhere but zero, and a later jump to zero, are sequence errors as in revision A.
+
+Counters in revision C
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 20 30
+
+   * - Outcome
+     - ``frames``
+     - ``seq_errors``
+     - ``seq_error``
+     - ``tx_error``
+   * - restart
+     - +1
+     - unchanged
+     - unchanged
+     - 0
+   * - in sequence
+     - +1
+     - unchanged
+     - unchanged
+     - 0
+   * - gap
+     - +1
+     - +1
+     - set
+     - bit 0
+   * - repeat
+     - +1
+     - +1
+     - set
+     - bit 1
+
+No register counts restarts alone, because ECO 2 adds no storage. A restart is counted exactly once, in ``frames``, as a delivered frame, and never in ``seq_errors``. A gap or repeat is counted exactly once in ``seq_errors`` and once in ``frames``. A frame is never both a restart and an error. The host sees the mark through bit 1 of the held word after a read of ``STATE[c]``. A restart leaves no other trace, because ``last`` = 0 and ``expected`` = 1 also follow the wrap from 65,535 and a later jump to zero.
+
+Collisions in revision C
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests that meet
+     - Outcome
+   * - Configuration write that enables a connection, and a frame of the same connection in the pipeline
+     - The write reads and writes the configuration and state rows in one read-modify-write. It starts only when no frame's read-modify-write of the state table is in flight, and it is abandoned and started again when a header check in PRESYNC or SYNC reaches the delineator's edge-4 register before its write, whatever the check's connection and outcome. A frame therefore reads both rows either before the write, when ``enable`` is still 0, so it is dropped and writes no state, or after it, when it is the first frame. No frame sees the new ``enable`` with the old ``spare``, and no frame's write-back lands on the cleared bit from before the write. For a frame whose header reaches the partition while the write is in progress, which of the two applies is free.
+   * - Configuration write that leaves ``enable`` at 1, and a frame of the same connection
+     - The frame uses the old or the new row entirely, and the order is free. The configuration write does not write the state row, so the frame's ``spare`` write-back stands.
+   * - Configuration write that sets ``enable`` to 0, and a frame of the same connection
+     - A frame that reads the old row is delivered and sets ``spare``, and one that reads the new row is dropped. The order is free, and a later enabling write clears the bit either way.
+   * - State write and the first frame
+     - As in revision A, the frame uses the row that it reads. The write keeps ``spare``, so a frame that follows a state write on an armed connection is still the first frame and compares with the written ``expected``.
+   * - Configuration write that enables a connection, and its frame's state write-back
+     - They never overlap, as in revision A. ``spare`` ends at 1 once a frame has been delivered after the write, and at 0 until then.
+
+Resets in revision C
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears every row, so every connection is disabled with ``spare`` = 0. The first enabling write after the reset clears the bit again, and the next delivered frame of the connection is its first frame. An enabling write cut by a core reset is abandoned, and the clear of the tables decides the outcome.
+
+A control reset leaves the tables and the datapath running, so ``spare`` keeps its value. An enabling configuration write that is cut by a control reset takes effect entirely or not at all, following the rule for transfers in `Resets`_, because the configuration row and the cleared ``spare`` are written in the same cycle. A connection is never enabled without the clear.
+
+Design change for ECO 2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``sequence_check`` the gap and repeat terms (``sequence_gap`` and ``sequence_repeat``), which feed ``tx_error``, the ``seq_errors`` count and the ``seq_error`` bit of the write-back alike, are forced to 0 when bit 33 of the state read is 0 and the received number is 0, and bit 33 of the frame's write-back is 1 instead of the read value. ``host_port_core`` is unchanged, since its configuration write already clears the bit only when ``enable`` goes from 0 to 1.

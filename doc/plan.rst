@@ -435,7 +435,7 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 27 ps of setup 
 ECO provisions
 --------------
 
-ECO 1 lowers the failure count that returns SYNC to HUNT from eight to three, and reloads the frame position on loss of sync with the failed header's position plus one instead of 0. That reload is in the position loop that drives the selects of network 3, so the base design keeps 10% of the period (88.9 ps) of setup slack on that loop. Its two new flops join the nearest clock leaf and scan chain.
+ECO 1 lowers the failure count that returns SYNC to HUNT from eight to three, and reloads the frame position on loss of sync with the failed header's position plus one instead of 0. That reload is in the position loop that drives the selects of network 3, so the base design keeps 10% of the period (88.9 ps) of setup slack on that loop. The estimate of two new flops did not hold: the failure count shrinks from three bits to two, and the reloaded address and position are formed from the candidate's own registers, so ECO 1 removes one flop and adds none (design review E9). Its removed flop leaves its scan chain one shorter, and any flop that a later ECO adds joins the nearest clock leaf and scan chain.
 
 ECO 2 changes only the datapath's sequence decision and the spare bit's write-back value. On the first frame after a connection's enable bit is set, a sequence jump to zero counts as a restart, not an error.
 

@@ -284,8 +284,8 @@ Left unchecked
 
 * Only some table rows are read back after a core reset. The clear of every configuration row is checked through frames
   of all 512 labels.
-* The ``spare`` bit can be read but never set by the host or the datapath in this revision, so its keep and clear
-  rules are checked only as a bit that stays 0.
+* The ``spare`` bit can be read but never set by the host or the datapath in revision A, so there its keep and clear
+  rules are checked only as a bit that stays 0. In revision C every delivered frame sets it.
 * Scan ports are held inactive in the bench, apart from ``test_mode`` around the last core reset of reset_core, and
   ``scan_out`` is checked only by the shift simulation.
 * The exact cycle of the divider phase after both resets is not checked, only that ``ctrl_phase`` keeps alternating and
@@ -321,9 +321,11 @@ mutants below survive. Each changes nothing that the ports can show, or only a b
    * - ``host_port_core``, the term for the clear of ``spare`` inverted in the state macro enable
      - Without the change, a configuration write that sets ``enable`` from 0 to 1 writes the state row back as it was
        read, with ``spare`` cleared. With it, that write is left out, and every other configuration write writes the
-       state row back as it was read. ``spare`` is always 0 in this revision. The row cannot change between the read
-       and the write, because a disabled connection's frames write no state row and the start and abandon rules keep
-       every frame's write-back out of the operation. So the row holds the same value either way.
+       state row back as it was read. ``spare`` is always 0 in revision A, on which these mutants are drawn. In
+       revision C a delivered frame sets it, and the mutant then leaves it set through an enabling write. The row
+       cannot change between the read and the write, because a disabled connection's frames write no state row and
+       the start and abandon rules keep every frame's write-back out of the operation. So the row holds the same value
+       either way.
    * - ``counters``, bit 5 of the counter address inverted for lookups, write-backs and host operations
      - The table clear is the only access left as it is, and it writes every row. Every other access uses the row
        with bit 5 inverted in the same way, so each connection keeps one row of its own and every count is the same.

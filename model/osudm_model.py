@@ -15,6 +15,8 @@ ODU_BYTES = ROWS * COLUMNS
 CLEAR_CYCLES = 256
 FAILURE_LIMIT = 8
 HUNT_STEP = 25
+REVISIONS = ("A", "B", "C")
+FAILURE_LIMITS = {"A": FAILURE_LIMIT, "B": 3, "C": 3}
 LATENCY_LIMIT = 13
 
 HUNT = 0
@@ -128,7 +130,13 @@ class Frame:
 
 
 class Partition:
-    def __init__(self):
+    def __init__(self, revision="A"):
+        if revision not in REVISIONS:
+            raise ValueError("revision is A, B or C")
+        self.revision = revision
+        self.failure_limit = FAILURE_LIMITS[revision]
+        self.resume_after_failure = revision in ("B", "C")
+        self.first_frame_restart = revision == "C"
         self.config = [0] * CONNECTIONS
         self.state = [0] * CONNECTIONS
         self.frames = [0] * CONNECTIONS
@@ -230,7 +238,7 @@ class Partition:
                 else:
                     self.registers[CRC_ERRORS] = (self.registers[CRC_ERRORS] + 1) & MASK32
                     self.failures += 1
-                    if self.failures == FAILURE_LIMIT:
+                    if self.failures == self.failure_limit:
                         self.registers[SYNC_LOSSES] = (self.registers[SYNC_LOSSES] + 1) & MASK32
                         self.delineation = HUNT
                         self.frame_position = 0
@@ -242,6 +250,10 @@ class Partition:
                         self.check = start + FRAME_BYTES
 
     def hunt_restart(self, start):
+        # the next position after the failed header's, a block on, since the window has dropped the nearer bytes
+        if self.resume_after_failure:
+            return start + FRAME_BYTES + 1
+
         # the first byte of position 0 after the failed header's last byte
         after = start + HEADER_BYTES
         return (after + FRAME_BYTES - 1) // FRAME_BYTES * FRAME_BYTES
@@ -257,12 +269,20 @@ class Partition:
         config = self.config[label]
         state = self.state[label]
         frame.conn = config >> 16
+        expected = state & 0xFFFF
+        spare = (state >> 33) & 1
         gap = repeat = False
         if config & 2:
-            gap, repeat = sequence_flags(sequence, state & 0xFFFF)
+            gap, repeat = sequence_flags(sequence, expected)
+
+        # a clear spare bit marks the first frame since enable, where a jump to zero is a restart
+        if self.first_frame_restart:
+            if not spare and sequence == 0:
+                gap = repeat = False
+            spare = 1
+
         frame.error = int(gap) | int(repeat) << 1
         seq_error = (state >> 32) & 1 | int(gap or repeat)
-        spare = (state >> 33) & 1
         self.state[label] = ((sequence + 1) & 0xFFFF) | sequence << 16 | seq_error << 32 | spare << 33
         self.frames[label] = (self.frames[label] + 1) & MASK32
         if gap or repeat:
@@ -352,8 +372,8 @@ class Partition:
 
 
 class Top:
-    def __init__(self):
-        self.partitions = [Partition() for _ in range(PARTITIONS)]
+    def __init__(self, revision="A"):
+        self.partitions = [Partition(revision) for _ in range(PARTITIONS)]
         self.irq_status = 0
         self.irq_enable = 0
         self.update_alarms()

@@ -293,3 +293,318 @@ def test_corrupt_header_is_not_delivered():
     run(partition, bytes(bad))
     assert [frame.sequence for frame in partition.delivered] == [1]
     assert partition.registers[m.CRC_ERRORS] == 1
+
+
+# revision B
+
+def filler(count):
+    return bytes((37 * index + 11) & 0xFF for index in range(count))
+
+
+class Feed:
+    def __init__(self, partition, stream):
+        self.partition = partition
+        self.data = iter(stream)
+        self.source = m.Source(row=0, col=0)
+        partition.settle()
+
+    def through(self, frame):
+        # until the header of that frame has been checked
+        while len(self.partition.stream) < frame * m.FRAME_BYTES + m.HEADER_BYTES:
+            self.partition.word(self.source.word(self.data))
+
+
+def seen(partition):
+    # frames past the lookup, whether or not their payload is complete
+    return partition.delivered + partition.pending
+
+
+def first_hunt_after_sync(partition):
+    for index in range(1, len(partition.trace)):
+        if partition.trace[index - 1][0] == m.SYNC and partition.trace[index][0] == m.HUNT:
+            return partition.trace[index][1]
+    return None
+
+
+def test_three_failures_return_to_hunt_after_the_failed_header():
+    partition = m.Partition("B")
+    enable(partition, 2, 9)
+    specs = [(2, 0), (2, 1)] + [(2, 2 + index, True) for index in range(3)]
+    specs += [(2, 5 + index) for index in range(12)]
+    run(partition, frames(specs))
+    assert partition.trace[2:6] == [(m.SYNC, 2 * 192, False), (m.SYNC, 3 * 192, False),
+                                    (m.SYNC, 4 * 192, False), (m.HUNT, 4 * 192 + 193, False)]
+    assert partition.registers[m.CRC_ERRORS] == 3
+    assert partition.registers[m.SYNC_LOSSES] == 1
+
+    # candidate 23 of the new hunt is back at position 0
+    found = partition.acquisitions[-1]
+    assert found["hunt_start"] == 4 * 192 + 193
+    assert found["found"] == 8 * 192
+    assert found["checks"] == 24
+    assert [frame.sequence for frame in partition.delivered][:2] == [1, 9]
+    assert partition.delineation == m.SYNC
+
+
+def test_two_failures_and_a_pass_keep_sync():
+    partition = m.Partition("B")
+    enable(partition, 2, 9)
+    specs = [(2, 0), (2, 1), (2, 2, True), (2, 3, True), (2, 4), (2, 5, True), (2, 6, True), (2, 7, True)]
+    specs += [(2, 8 + index) for index in range(4)]
+    run(partition, frames(specs))
+    assert [state for state, start, passes in partition.trace[:8]] == [m.HUNT, m.PRESYNC] + [m.SYNC] * 6
+    assert [frame.sequence for frame in partition.delivered][:2] == [1, 4]
+    assert partition.registers[m.CRC_ERRORS] == 5
+    assert partition.registers[m.SYNC_LOSSES] == 1
+    assert first_hunt_after_sync(partition) == 7 * 192 + 193
+
+
+def test_hunt_restart_wraps_from_191_to_0():
+    partition = m.Partition("B")
+    assert partition.hunt_restart(191) == 2 * 192
+    assert partition.hunt_restart(5 * 192 + 191) == 7 * 192
+    assert partition.hunt_restart(5 * 192 + 30) == 6 * 192 + 31
+
+    # the window address wraps from 47 to 0 as well
+    for start in (47, 95, 143, 191, 5 * 192 + 30):
+        restart = partition.hunt_restart(start)
+        assert restart % 48 == (start % 48 + 1) % 48
+        assert restart % 192 == (start % 192 + 1) % 192
+        assert restart >= start + m.HEADER_BYTES
+
+    partition = m.Partition("B")
+    enable(partition, 7, 0x1234)
+    specs = [(7, index) for index in range(30)] + [(7, 30 + index, True) for index in range(3)]
+    specs += [(7, 33 + index) for index in range(12)]
+    run(partition, filler(191) + frames(specs))
+    assert partition.acquisitions[0]["found"] % 192 == 191
+    restart = first_hunt_after_sync(partition)
+    assert restart % 192 == 0
+    assert (m.SYNC, restart - 193, False) in partition.trace
+    assert partition.acquisitions[-1]["hunt_start"] == restart
+    assert partition.acquisitions[-1]["found"] == restart + 23 * 25
+
+
+def test_hunt_after_a_restart_reaches_every_position():
+    # the third failed header is at 768, and the frames after it are moved by 0 to 191 bytes
+    failed = 4 * 192
+    worst = 0
+    for shift in range(192):
+        partition = m.Partition("B")
+        enable(partition, 7, 0x1234)
+        before = frames([(7, 0), (7, 1), (7, 2, True), (7, 3, True), (7, 4, True)])
+        after = frames([(7, 100 + index) for index in range(30)])
+        run(partition, before + filler(shift) + after)
+        restart = first_hunt_after_sync(partition)
+        assert restart == failed + 193
+        found = partition.acquisitions[-1]
+        assert found["hunt_start"] == restart
+        assert found["found"] >= 5 * 192 + shift
+        assert (found["found"] - shift) % 192 == 0
+        assert found["checks"] <= 192
+        worst = max(worst, found["found"] - failed)
+
+    # the last of the 192 candidates, complete 7 bytes later
+    assert worst == 4968
+
+
+def test_revision_a_still_needs_eight_failures():
+    specs = [(2, 0), (2, 1)] + [(2, 2 + index, True) for index in range(7)] + [(2, 9)]
+    specs += [(2, 10 + index, True) for index in range(8)] + [(2, 18), (2, 19)]
+    partition = m.Partition("A")
+    enable(partition, 2, 9)
+    run(partition, frames(specs))
+    assert partition.registers[m.SYNC_LOSSES] == 1
+    assert first_hunt_after_sync(partition) == 18 * 192
+    assert [frame.sequence for frame in partition.delivered] == [1, 9]
+
+    partition = m.Partition("B")
+    enable(partition, 2, 9)
+    run(partition, frames(specs))
+    assert first_hunt_after_sync(partition) == 4 * 192 + 193
+
+
+def test_presync_failure_in_revision_b_follows_revision_a():
+    partition = m.Partition("B")
+    enable(partition, 3, 1)
+    run(partition, frames([(3, 0), (3, 1, True), (3, 2), (3, 3), (3, 4)]))
+    assert partition.trace[:3] == [(m.HUNT, 0, True), (m.PRESYNC, 192, False), (m.HUNT, 217, False)]
+    assert partition.registers[m.CRC_ERRORS] == 0
+
+    # after a loss, the frames move by 40 bytes between the header found in HUNT and its PRESYNC check
+    partition = m.Partition("B")
+    enable(partition, 3, 1)
+    before = frames([(3, 0), (3, 1), (3, 2, True), (3, 3, True), (3, 4, True), (3, 5), (3, 6), (3, 7), (3, 8)])
+    after = frames([(3, 20 + index) for index in range(30)])
+    run(partition, before + filler(40) + after)
+    assert (m.HUNT, 8 * 192, True) in partition.trace
+    index = partition.trace.index((m.HUNT, 8 * 192, True))
+    assert partition.trace[index + 1:index + 3] == [(m.PRESYNC, 9 * 192, False), (m.HUNT, 9 * 192 + 25, False)]
+    assert partition.registers[m.CRC_ERRORS] == 3
+    assert partition.registers[m.SYNC_LOSSES] == 1
+    assert partition.acquisitions[-1]["hunt_start"] == 4 * 192 + 193
+    assert (partition.acquisitions[-1]["found"] - 40) % 192 == 0
+    assert partition.delineation == m.SYNC
+
+
+def test_core_reset_during_the_failure_count():
+    top = m.Top("B")
+    partition = top.partitions[0]
+    enable(partition, 2, 9)
+    feed = Feed(partition, frames([(2, 0), (2, 1), (2, 2, True), (2, 3, True), (2, 4)]))
+    feed.through(3)
+    assert partition.delineation == m.SYNC
+    assert partition.failures == 2
+
+    # the host reset leaves the count alone
+    top.reset_ctrl()
+    assert partition.delineation == m.SYNC
+    assert partition.failures == 2
+
+    # after a core reset the hunt starts at byte 0 and one failure keeps sync
+    top.reset_core()
+    assert partition.delineation == m.HUNT
+    assert partition.failures == 0
+    enable(partition, 2, 9)
+    run(partition, frames([(2, 0), (2, 1), (2, 2, True), (2, 3), (2, 4), (2, 5)]))
+    assert partition.trace[:3] == [(m.HUNT, 0, True), (m.PRESYNC, 192, True), (m.SYNC, 384, False)]
+    assert partition.registers[m.SYNC_LOSSES] == 0
+    assert partition.registers[m.CRC_ERRORS] == 1
+    assert [frame.sequence for frame in seen(partition)][:3] == [1, 3, 4]
+    assert partition.delineation == m.SYNC
+
+
+# revision C
+
+def state_row(partition, label):
+    low, response = partition.read(m.STATE_BASE + 2 * label)
+    assert response == m.OKAY
+    high, response = partition.read(m.STATE_BASE + 2 * label + 1)
+    return low, high
+
+
+def counts(partition, label):
+    frames_count, response = partition.read(m.COUNT_BASE + 2 * label)
+    assert response == m.OKAY
+    errors, response = partition.read(m.COUNT_BASE + 2 * label + 1)
+    return frames_count, errors
+
+
+def test_restart_on_the_first_frame_after_enable():
+    partition = m.Partition("C")
+    assert partition.write(m.STATE_BASE + 2 * 40, 500 | 499 << 16) == m.OKAY
+    enable(partition, 40, 0x0040)
+    run(partition, frames([(40, 9), (40, 0), (40, 1), (40, 2)]))
+    assert [frame.sequence for frame in seen(partition)] == [0, 1, 2]
+    assert [frame.error for frame in seen(partition)] == [0, 0, 0]
+    assert state_row(partition, 40) == (2 << 16 | 3, 0b10)
+    assert counts(partition, 40) == (3, 0)
+
+
+def test_later_jump_to_zero_is_an_error():
+    partition = m.Partition("C")
+    assert partition.write(m.STATE_BASE + 2 * 40, 6 | 5 << 16) == m.OKAY
+    enable(partition, 40, 0x0040)
+    feed = Feed(partition, frames([(40, 9), (40, 6), (40, 7), (40, 0), (40, 1)]))
+    feed.through(1)
+    assert state_row(partition, 40) == (6 << 16 | 7, 0b10)
+    feed.through(3)
+    assert [frame.error for frame in seen(partition)] == [0, 0, 2]
+    assert state_row(partition, 40) == (0 << 16 | 1, 0b11)
+    assert counts(partition, 40) == (3, 1)
+
+
+def test_first_frame_that_jumps_elsewhere_is_an_error():
+    partition = m.Partition("C")
+    assert partition.write(m.STATE_BASE + 2 * 40, 500 | 499 << 16) == m.OKAY
+    enable(partition, 40, 0x0040)
+    run(partition, frames([(40, 9), (40, 7), (40, 0), (40, 9)]))
+    assert [frame.error for frame in seen(partition)] == [2, 2, 1]
+    assert state_row(partition, 40) == (9 << 16 | 10, 0b11)
+    assert counts(partition, 40) == (3, 3)
+
+
+def test_rewrite_of_an_enabled_connection_does_not_rearm():
+    partition = m.Partition("C")
+    enable(partition, 40, 0x0040)
+    feed = Feed(partition, frames([(40, 9), (40, 10), (40, 11), (40, 0), (40, 1), (40, 2), (40, 0), (40, 1)]))
+    feed.through(2)
+    assert state_row(partition, 40)[1] == 0b11
+
+    # a new connection ID on the enabled connection keeps the mark
+    enable(partition, 40, 0x0041)
+    assert state_row(partition, 40)[1] == 0b11
+    feed.through(3)
+
+    # disable and enable again to arm it
+    assert partition.write(m.CONFIG_BASE + 40, 0x0041 << 16 | 2) == m.OKAY
+    feed.through(5)
+    assert partition.write(m.STATE_BASE + 2 * 40, 7) == m.OKAY
+    enable(partition, 40, 0x0042)
+    assert state_row(partition, 40) == (7, 0b00)
+    feed.through(7)
+
+    assert [frame.sequence for frame in seen(partition)] == [10, 11, 0, 0, 1]
+    assert [frame.conn for frame in seen(partition)] == [0x0040, 0x0040, 0x0041, 0x0042, 0x0042]
+    assert [frame.error for frame in seen(partition)] == [1, 0, 2, 0, 0]
+    assert partition.registers[m.DROPPED] == 2
+
+
+def test_core_reset_clears_the_spare_bit():
+    top = m.Top("C")
+    base = m.PARTITION_BASE
+    partition = top.partitions[0]
+    enable(partition, 40, 0x0040)
+    feed = Feed(partition, frames([(40, 9), (40, 10), (40, 11)]))
+    feed.through(2)
+    assert top.read(base + 4 * (m.STATE_BASE + 80)) == (11 << 16 | 12, m.OKAY)
+    assert top.read(base + 4 * (m.STATE_BASE + 81)) == (0b11, m.OKAY)
+
+    # the host reset leaves the tables alone
+    top.reset_ctrl()
+    assert top.read(base + 4 * (m.STATE_BASE + 80)) == (11 << 16 | 12, m.OKAY)
+    assert top.read(base + 4 * (m.STATE_BASE + 81)) == (0b11, m.OKAY)
+
+    top.reset_core()
+    assert top.read(base + 4 * (m.STATE_BASE + 80)) == (0, m.OKAY)
+    assert top.read(base + 4 * (m.STATE_BASE + 81)) == (0, m.OKAY)
+    assert top.read(base + 4 * (m.CONFIG_BASE + 40)) == (0, m.OKAY)
+    assert top.write(base + 4 * (m.STATE_BASE + 80), 30) == m.OKAY
+    enable(partition, 40, 0x0040)
+    run(partition, frames([(40, 9), (40, 0), (40, 1)]))
+    assert [frame.error for frame in seen(partition)] == [0, 0]
+    assert top.read(base + 4 * (m.STATE_BASE + 80)) == (1 << 16 | 2, m.OKAY)
+    assert top.read(base + 4 * (m.STATE_BASE + 81)) == (0b10, m.OKAY)
+
+
+def test_restart_and_error_counted_exactly_once():
+    partition = m.Partition("C")
+    for label in (40, 41, 42, 43):
+        assert partition.write(m.STATE_BASE + 2 * label, 100) == m.OKAY
+    enable(partition, 40, 0x0040)
+    enable(partition, 41, 0x0041)
+    enable(partition, 42, 0x0042, check=False)
+    enable(partition, 43, 0x0043)
+    assert partition.write(m.STATE_BASE + 2 * 43, 0) == m.OKAY
+
+    # 40 restarts, 41 jumps elsewhere, 42 is unchecked, 43 starts in sequence at zero
+    specs = [(40, 9), (40, 0), (41, 5), (42, 0), (43, 0), (40, 1), (41, 0), (42, 1), (43, 1)]
+    specs += [(40, 0), (41, 1), (42, 0), (44, 0), (42, 5), (42, 0), (42, 1)]
+    feed = Feed(partition, frames(specs))
+    feed.through(12)
+    errors = {label: [frame.error for frame in seen(partition) if frame.label == label]
+              for label in (40, 41, 42, 43)}
+    assert errors == {40: [0, 0, 2], 41: [2, 2, 0], 42: [0, 0, 0], 43: [0, 0]}
+    assert counts(partition, 40) == (3, 1)
+    assert counts(partition, 41) == (3, 2)
+    assert counts(partition, 42) == (3, 0)
+    assert counts(partition, 43) == (2, 0)
+    assert [state_row(partition, label)[1] for label in (40, 41, 42, 43)] == [0b11, 0b11, 0b10, 0b10]
+    assert partition.registers[m.DROPPED] == 1
+    assert partition.registers[m.CRC_ERRORS] == 0
+
+    # the unchecked frames used the mark, so checking from now on gives no restart
+    enable(partition, 42, 0x0042)
+    feed.through(15)
+    assert [frame.error for frame in seen(partition) if frame.label == 42][-3:] == [1, 2, 0]
+    assert counts(partition, 42) == (3, 2)
