@@ -81,3 +81,21 @@ slew-part:
 	mkdir -p $(REPORTS)
 	$(call slew_session,SS)
 	$(call slew_session,FF)
+
+# the worst setup endpoints at SS of each level, on the sign-off parasitics
+PATHS_COUNT = 5
+paths_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(abspath $(REPORTS)/paths_work) \
+	PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=1 PATHS_ODB=$(abspath $(2)) PATHS_SPEF=$(abspath $(3))/parasitics/SS.spef \
+	PATHS_SDC=$(PROJECT_ROOT)/constraints/$(1)/func.sdc PATHS_BLOCK_LIBS="$(4)" PATHS_COUNT=$(PATHS_COUNT) \
+	PATHS_REPORT=$(abspath $(REPORTS))/paths_$(1).txt \
+	run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/setup_paths.tcl RUN_LOG_NAME_STEM=paths_$(1)
+
+.PHONY: paths-part paths-top
+paths-part:
+	mkdir -p $(REPORTS)
+	$(call paths_session,osudm_part,$(PART_FINAL_ODB),$(PART_SIGNOFF),)
+
+paths-top:
+	mkdir -p $(REPORTS)
+	$(call paths_session,osudm_top,$(TOP_FINAL_ODB),$(TOP_SIGNOFF),$(abspath $(PART_VIEWS))/osudm_part_SS.lib)

@@ -127,6 +127,22 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 55.6 mW at TT
+   * - `part_ninth_route <part_ninth_route.rst>`_
+     - partition GDS (flow extraction)
+     - +13.9 ps
+     - 0
+     - -4.2 ps (flow)
+     - 0
+     - 0 (router)
+     - 2,706 hold cells
+   * - `part_tenth_route <part_tenth_route.rst>`_
+     - partition GDS, sign-off run
+     - +21.6 ps
+     - 0
+     - +0.9 ps
+     - 0
+     - 0
+     - 53.9 mW at TT, 1,104 hold cells
    * - `function_checks <function_checks.rst>`_
      - RTL
      -

@@ -42,6 +42,8 @@ if want part; then
 step final-part make final-part
 step handoff-part make handoff-part
 step signoff-part signoff run signoff/osudm_part.toml -j 8 --record
+step slew-part make slew-part
+step paths-part make paths-part
 step scan-part make scan-part
 step scan-inputs-part make scan-inputs-part
 step clock-part make clock-part
@@ -56,6 +58,7 @@ if want top; then
 step final-top make final-top
 step handoff-top make handoff-top
 step signoff-top signoff run signoff/osudm_top.toml -j 8 --record
+step paths-top make paths-top
 step scan-top make scan-top
 step scan-inputs-top make scan-inputs-top
 step clock-top make clock-top

@@ -64,10 +64,13 @@ set cells_before_trees [llength [$block getInsts]]
 # the platform's clock wire estimate is its average layer, while the trees run on M5
 set_wire_rc -clock -layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
+# clusters of at most 15 um: the default of 50 um gave 41 ps of skew at SS in a trial on this placement,
+# 15 um gave 28.6 ps with about half the buffers, and 10 to 25 um gave 35 to 42 ps
 clock_tree_synthesis \
   -buf_list $clock_buffer \
   -root_buf $clock_buffer \
   -sink_clustering_enable \
+  -sink_clustering_max_diameter 15 \
   -repair_clock_nets \
   -apply_ndr none
 
@@ -90,10 +93,12 @@ foreach {iterm clock_name} $macro_clock_pins {
     error "no $clock_name register for [[$iterm getInst] getName]"
   }
 
-  # own leaf buffer, fed two levels ahead of the register's leaf buffer
+  # own leaf buffer, fed two levels ahead of the register's leaf buffer through a tap
   # hung on a register leaf, or on a buffer of its own one level up, a macro clock pin arrived about 60 ps
   # after the registers at SS, and the macros' 50 ps hold time then took over 4,000 hold buffers. The
-  # macro's 25 fF pin and the long branch to the macro edge slow its leaf, so it starts two levels up
+  # macro's 25 fF pin and the long branch to the macro edge slow its leaf, so it starts two levels up.
+  # Hung there directly, the leaf buffer and its wire loaded that level's net and made every register
+  # branch below it up to 45 ps late (part_eighth_route), so a small tap beside the branch isolates it
   set parent_net [$nearest getNet]
   for {set level 0} {$level < 2} {incr level} {
     set driver [$parent_net getFirstOutput]
@@ -103,10 +108,18 @@ foreach {iterm clock_name} $macro_clock_pins {
   set leaf_driver [$driver getInst]
   set macro_name [[$iterm getInst] getName]
   set leaf_name [string map {/ _} $macro_name]_clock_leaf
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${leaf_name}_tap]
+  set tap_net [odb::dbNet_create $block ${leaf_name}_tap_net]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $parent_net
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation {*}[$leaf_driver getLocation]
+  $tap setPlacementStatus PLACED
+
   set leaf [odb::dbInst_create $block [$leaf_driver getMaster] $leaf_name]
   set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
   $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect $parent_net
+  [$leaf findITerm A] connect $tap_net
   [$leaf findITerm Y] connect $leaf_net
   $iterm connect $leaf_net
   $leaf setLocation [expr {int($x)}] [expr {int($y)}]
@@ -157,11 +170,21 @@ report_checks -path_delay min -through [get_pins u_counter_ram1/u_macro/wd_in[2]
 puts $report [utl::teeStringEnd]
 
 set cells_after_trees [llength [$block getInsts]]
+# nets of more than 32 loads spread over more than 20 um get a BUFx4f for each group of at most 24 loads
+lassign [split_spread_nets 33 20.0 24 BUFx4f_ASAP7_75t_L] split_nets split_buffers
+detailed_placement
+estimate_parasitics -placement
+set cells_after_split [llength [$block getInsts]]
 repair_design
 repair_timing -setup
-# extracted hold at FF came out 4 to 6 ps worse than this estimate in part_first_route, and flat timing reads
-# hold inside a block another 4 to 6 ps worse than the block alone, so repair leaves 18 ps
-repair_timing -hold -hold_margin 18 -max_buffer_percent 35
+# hold margin
+# flat timing reads hold inside a block 4 to 6 ps worse than the block alone, and extraction read hold within
+# one clock 0.3 ps worse than this estimate at the median, 10 ps at the 90th percentile (part_ninth_route).
+# Global route repairs again on a closer estimate, so repair here leaves 10 ps. A flat 18 ps took 4,157
+# hold buffers in part_eighth_route, one on most scan links
+set cells_before_hold [llength [$block getInsts]]
+repair_hold -hold_margin 10 -max_buffer_percent 35
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 optimize_mirroring
 global_connect
@@ -183,7 +206,7 @@ assign_ndr -ndr clock_spaced -all_clocks
 
 estimate_parasitics -placement
 report_clocks $report "after repair"
-puts $report "\ninstances: $cells_before_trees before the trees, $cells_after_trees after them, [llength [$block getInsts]] after repair"
+puts $report "\ninstances: $cells_before_trees before the trees, $cells_after_trees after them, $cells_after_split after splitting $split_nets wide nets, [llength [$block getInsts]] after repair, of which $hold_buffers from hold repair"
 close $report
 puts [exec cat [stage_path $::env(STAGE_NAME).rpt]]
 

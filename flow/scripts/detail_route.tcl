@@ -50,6 +50,17 @@ foreach corner $::env(CORNERS) {
   puts $report "extracted, setup at $corner: worst [format %.1f [worst_slack -max -corner $corner]] ps, total [format %.1f [total_negative_slack -max -corner $corner]] ps"
   puts $report "extracted, hold at $corner: worst [format %.1f [worst_slack -min -corner $corner]] ps, total [format %.1f [total_negative_slack -min -corner $corner]] ps"
 }
+# slew on the extracted wiring, which sign-off judges against the library's limits
+foreach corner $::env(CORNERS) {
+  utl::teeStringBegin
+  report_check_types -max_slew -corner $corner -violators
+  set log [string trim [utl::teeStringEnd]]
+  set over [regexp -all -line {VIOLATED} $log]
+  utl::teeStringBegin
+  report_check_types -max_slew -corner $corner
+  set worst [string trim [utl::teeStringEnd]]
+  puts $report "extracted, slew at $corner: $over pins over the limit; worst\n$worst"
+}
 close $report
 puts [exec cat [stage_path $::env(STAGE_NAME).rpt]]
 

@@ -37,9 +37,12 @@ foreach corner $::env(CORNERS) {
 global_route -start_incremental
 repair_design
 repair_timing -setup
-# extracted hold at FF came out up to 17 ps worse than this estimate on a scan input port's long wire in
-# part_third_route, so repair leaves the clock tree stage's 18 ps
-repair_timing -hold -hold_margin 18
+# extracted hold within one clock came out 1.3 ps worse than this estimate at the median and 6 ps at the
+# 99th percentile (part_ninth_route), and flat timing reads hold inside a block 4 to 6 ps worse, so repair
+# leaves 12 ps
+set cells_before_hold [llength [$block getInsts]]
+repair_hold -hold_margin 12
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_path $::env(STAGE_NAME)_congestion_repair.rpt]
 
@@ -71,7 +74,7 @@ utl::teeStringBegin
 report_clock_skew -setup
 set log [utl::teeStringEnd]
 puts $report "clock skew, with the setup uncertainty\n[string trim $log]"
-puts $report "instances: $instances_before before, [llength [$block getInsts]] after repair"
+puts $report "instances: $instances_before before, [llength [$block getInsts]] after repair, of which $hold_buffers from hold repair"
 close $report
 puts [exec cat [stage_path $::env(STAGE_NAME).rpt]]
 

@@ -30,11 +30,11 @@ proc new_buffer {master_name name input_net x y} {
 }
 
 # mean arrival of a rising edge over pins, at one corner
-proc mean_arrival {pins clock corner} {
+proc mean_arrival {pins clock corner {edge rise}} {
   sta::worst_slack_cmd max
   set sum 0.0
   foreach pin $pins {
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] $edge 1]
     if {![dict exists $times $clock $corner]} {
       error "no $clock arrival at $pin"
     }
@@ -172,11 +172,19 @@ foreach clock {clk_core clk_ctrl} {
         set nearest $index
       }
     }
-    dict lappend members $nearest $iterm
+    # the lockup latches open on the falling edge, which reaches them about 35 ps after the rising edge
+    # reaches the registers of the same branch (top_third_route: 573.5 against 538.8 ps at SS, the latest
+    # sinks of the block), so they form a group of their own, aimed on that edge
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      dict lappend members ${nearest}_latch $iterm
+    } else {
+      dict lappend members $nearest $iterm
+    }
   }
   dict for {index sinks} $members {
-    set leaf [lindex $nets $index]
-    set tap [new_buffer BUFx4_ASAP7_75t_L ${clock}_tap_$index $leaf [lindex $leaf_x $index] [expr {$leaf_y - 1.08}]]
+    set leaf_index [lindex [split $index _] 0]
+    set leaf [lindex $nets $leaf_index]
+    set tap [new_buffer BUFx4_ASAP7_75t_L ${clock}_tap_$index $leaf [lindex $leaf_x $leaf_index] [expr {$leaf_y - 1.08}]]
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $tap
@@ -213,8 +221,11 @@ estimate_parasitics -placement
 # the control trunk has the clock gate at its root, so the core trunk gets buffers at its root until its
 # mean arrival at the partition pins at the slow corner is within 5 ps of the control trunk's. Routed on
 # M6, the control trunk came out 17 to 26 ps behind the core trunk where this estimate had them equal
-# (top_trial_m6), so
-# the core trunk aims 20 ps behind the estimated control trunk
+# (top_trial_m6). Aimed 20 ps behind the estimated control trunk, two LVT delay buffers left the routed control
+# trunk 8.0 to 12.0 ps after the core trunk at SS and 1.9 to 5.8 ps at FF (top_third_route); aimed 30 ps
+# behind, three of them left it 17.8 to 26.8 ps ahead at SS and 11.9 to 19.8 ps at FF; two RVT buffers, about
+# a quarter slower at SS, left it 12.7 to 19.9 ps ahead at SS and 4.6 to 10.7 ps at FF (trials on the
+# part_eighth_route views). The buffer that drives the trunk is RVT and the others LVT, between those two
 set routed_ctrl_lag 20.0
 set core_pins [lmap name $partitions {format %s/clk_core $name}]
 set ctrl_pins [lmap name $partitions {format %s/clk_ctrl $name}]
@@ -224,7 +235,7 @@ while {1} {
   set ctrl_pin_mean [mean_arrival $ctrl_pins clk_ctrl $slow_corner]
   puts [format "pin arrival at %s: clk_core %.1f ps, clk_ctrl %.1f ps" $slow_corner $core_pin_mean $ctrl_pin_mean]
   if {$core_pin_mean > $ctrl_pin_mean + $routed_ctrl_lag - 5.0 || $root_buffers >= 10} break
-  insert_buffer -net clk_core_root_out -buffer_cell BUFx12_ASAP7_75t_L \
+  insert_buffer -net clk_core_root_out -buffer_cell [expr {$root_buffers == 0 ? "BUFx12_ASAP7_75t_R" : "BUFx12_ASAP7_75t_L"}] \
     -location [list [expr {$corner_x + 3.0}] [dict get $trunk_y clk_core]] \
     -buffer_name clk_core_root_delay_$root_buffers -net_name clk_core_root_delay
   incr root_buffers
@@ -247,8 +258,9 @@ dict for {clock by_leaf} $groups {
   dict for {index sinks} $by_leaf {
     set target [dict get $targets $clock]
     set delay_buffers 0
+    set edge [expr {[string match *_latch $index] ? "fall" : "rise"}]
     while {1} {
-      set mean [mean_arrival $sinks $clock $slow_corner]
+      set mean [mean_arrival $sinks $clock $slow_corner $edge]
       if {$mean > $target - 10.0 || $delay_buffers >= 30} break
       set tap [$block findInst ${clock}_tap_$index]
       lassign [$tap getLocation] x y
@@ -259,8 +271,8 @@ dict for {clock by_leaf} $groups {
       incr delay_buffers
       estimate_parasitics -placement
     }
-    puts $report [format "%s group %d: %d registers, %d delay buffers, mean arrival %.1f ps at %s" \
-      $clock $index [llength $sinks] $delay_buffers $mean $slow_corner]
+    puts $report [format "%s group %s: %d sinks, %d delay buffers, mean %s arrival %.1f ps at %s" \
+      $clock $index [llength $sinks] $delay_buffers $edge $mean $slow_corner]
   }
 }
 
