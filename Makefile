@@ -15,6 +15,7 @@ all: place-part
 # checks that run on every landing; the function checks and the flow run side by side
 ci:
 	$(MAKE) -j 3 ci-function ci-flow-part ci-flow-top
+	$(MAKE) eco-bench
 
 ci-function: model-test function fourstate fourstate-bad
 
