@@ -15,7 +15,8 @@ Running
 The bench is built with Verilator (``--binary --timing``) and run once for each run name below, with
 ``+test=NAME`` and the core clock period in ``+period_ns`` (0.8888 by default). A run ends with ``BENCH PASS`` as its
 last line when no check failed. The first failed check prints ``BENCH FAIL`` with the reason and the cycle, and ends
-the run. The sign-off command builds and runs it with::
+the run through ``$fatal``, so the simulator exits with a non-zero status. The sign-off command builds and runs it
+with::
 
     signoff run signoff/osudm_top.toml --only design,bench
 
@@ -200,6 +201,30 @@ lengths. The cycle counts are those of the RTL. The nine runs take about 7 s of 
        phase.
      - Input link, Tag check, Compaction, Alarms and interrupts
      - 7,600
+
+A frame whose header arrives in the last input word before the sources stop is looked up but never leaves. On a
+disabled connection it is dropped at the lookup and counts in ``DROPPED`` (rules 1 and 2 of Lookup and sequence check),
+and the bench counts it in the same way. Where a host write to the connection's configuration overlaps such a frame, so
+that the bench cannot tell whether it was dropped, the run fails with that reason. While the bench left these drops
+out, the errors run failed with ``DROPPED`` one above the bench's count for some seeds (25, 29, 30, 44 and the run
+without a seed among them), and passed with seed 1, which the sign-off command uses.
+
+The sign-off command runs each run with ``+verilator+seed+1``, and the seed changes the random choices of the stimulus.
+On the frozen RTL the runs were therefore also repeated with other seeds, all passing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Runs
+     - Seeds
+     - Passed
+   * - errors
+     - none and 30 seeds, among them 25, 29, 30 and 44
+     - 31 of 31
+   * - each of the other eight
+     - none, 1, 25, 695425566 and 2035525364
+     - 40 of 40
 
 Readings of the specification
 -----------------------------

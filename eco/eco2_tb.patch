@@ -19,7 +19,7 @@
    // the stimulus of the base runs stays that of revision A
    localparam int BASE_FAILURE_LIMIT = 8;
  
-@@ -1068,10 +1071,12 @@
+@@ -1075,10 +1078,12 @@
            if (!frame.delivered && !frame.stranded)
              return 0;
            flags = world.config_row[1] ? sequence_flags(frame.sequence_number, world.state_row[15:0]) : 2'b00;

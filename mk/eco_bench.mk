@@ -42,8 +42,9 @@ define eco_bench_build
 endef
 
 # Each run as the sign-off command runs it, with seed 1. With pass, a run passes when it exits with status 0, its last
-# BENCH line is BENCH PASS and it prints no BENCH FAIL and no %Error. With fail, it must exit with status 0 after a
-# BENCH FAIL that names the run, so that a crash, a time-out or a build problem is never taken as the failure sought.
+# BENCH line is BENCH PASS and it prints no BENCH FAIL and no %Error. With fail, it must end through the bench's own
+# $fatal (status 1) after a BENCH FAIL that names the run, so that a crash, a time-out or a build problem is never taken
+# as the failure sought.
 define eco_bench_runs
 	@printf '%s\n' $(2) | xargs -P $(ECO_BENCH_JOBS) -I RUN bash -c \
 	  'start=$$SECONDS; timeout $(ECO_BENCH_TIMEOUT) $(1)/obj/bench +verilator+seed+1 +test=RUN +period_ns=0.8888 \
@@ -61,7 +62,8 @@ define eco_bench_runs
 	    else \
 	      echo "$(1) $$run: FAIL (status $$status, $$seconds s) $$failure"; bad=1; \
 	    fi; \
-	  elif [ "$$status" = 0 ] && [ -n "$$failure" ] && grep -q "(test $$run, cycle [0-9]*)$$" $$log \
+	  elif [ "$$status" = 1 ] && [ -n "$$failure" ] && grep -q "(test $$run, cycle [0-9]*)$$" $$log \
+	      && grep -q '%Fatal: .* bench failed$$' $$log \
 	      && ! grep -q '^BENCH PASS' $$log; then \
 	    echo "$(1) $$run: fails as it must, $$seconds s: $$failure"; \
 	  else \

@@ -69,7 +69,9 @@ package osudm_bench_pkg;
       return;
     failed = 1;
     $display("BENCH FAIL: %s (test %s, cycle %0d)", message, test_name, now);
-    $finish;
+
+    // stop here with an error status, because after $finish the caller would run on with the state that failed
+    $fatal(1, "bench failed");
   endfunction
 
   function automatic logic [15:0] crc16(logic [47:0] body);
@@ -1029,8 +1031,13 @@ package osudm_bench_pkg;
           expected_frame frame;
           logic [1:0] flags;
           frame = item.frame;
-          if (!world.config_row[0])
+
+          // a stranded frame never leaves, so held carries its lookup to apply_group (0 dropped, 1 counted)
+          if (!world.config_row[0]) begin
+            if (frame.stranded)
+              held = 0;
             return !frame.delivered;
+          end
           if (!frame.delivered && !frame.stranded)
             return 0;
           flags = world.config_row[1] ? sequence_flags(frame.sequence_number, world.state_row[15:0]) : 2'b00;
@@ -1041,6 +1048,8 @@ package osudm_bench_pkg;
           world.frames = world.frames + 1;
           if (flags != 0)
             world.seq_errors = world.seq_errors + 1;
+          if (frame.stranded)
+            held = 1;
         end
         EVENT_CONFIG_WRITE: begin
           if (!world.config_row[0] && item.data[0])
@@ -1184,9 +1193,14 @@ package osudm_bench_pkg;
       foreach (group[position]) begin
         group[position].processed = 1;
         if (group[position].kind == EVENT_FRAME) begin
-          group[position].frame.processed = 1;
-          if (!group[position].frame.delivered && !group[position].frame.stranded) begin
-            dropped.add(group[position].frame.header_cycle);
+          expected_frame frame;
+          frame = group[position].frame;
+          frame.processed = 1;
+          if (frame.stranded && group[position].held_values.size() != 1)
+            fail($sformatf("%s: connection %0d: the bench cannot tell whether the stranded frame with header in cycle %0d was dropped",
+                           where, track.row, frame.header_cycle));
+          if (!frame.delivered && (!frame.stranded || group[position].held_values[0] == 0)) begin
+            dropped.add(frame.header_cycle);
             dropped_count++;
           end
         end
