@@ -48,7 +48,7 @@ The fixes are in the plan and the interface specification. The last column names
      - The top's own registers sat on the trunk at 250 to 350 ps while the partitions' registers were at about 550 ps. The skew of about 270 ps in one domain made spine, reset and scan paths into the partitions miss hold by 150 to 270 ps, and the top's port budgets counted from a different mean arrival.
      - serious
      - The top's own registers are on a delayed branch that matches the partitions' register arrival, so the block has one mean arrival. The top's scan segment ends in a lockup latch.
-     - ``make clock-top``: the top's registers arrive within 15.7 ps (core) and 6.7 ps (control) of the partitions' registers at SS (runs/top_third_route.rst). ``make flat-timing`` passes every path between the top's registers and the partitions' pins but one, a spine response from partition 0 that misses hold by 2.5 ps at FF, launched by that run's early control tree
+     - ``make clock-top``: the top's registers arrive within 5.1 ps (core) and 0.8 ps (control) of the partitions' registers at SS, and ``make flat-timing`` passes every path between the top's registers and the partitions' pins, with +24.1 ps of hold at FF (runs/top_fourth_route.rst)
    * - R8
      - The AXI4-Lite ports are timed on ``clk_ctrl``, which is made inside the top. A master dividing its own core clock cannot know which core edge the divider uses, so after about half of all resets it samples one core period early.
      - serious
@@ -63,7 +63,7 @@ The fixes are in the plan and the interface specification. The last column names
      - A ``clk_ctrl`` arrival 50 ps after ``clk_core`` at the partition pins costs hold on paths between the two domains inside the partition, which neither level's sign-off sees.
      - minor
      - The trunks are balanced within 10 ps at each partition, and the partition's control tree is built to the core tree's latency within 20 ps.
-     - ``make clock-top``: missed by 2 ps, the trunks differ by up to 12.0 ps at SS and 5.8 ps at FF (runs/top_third_route.rst), against 16.5 ps at FF in top_second_route. The partition's trees differ by 10.8 ps (runs/part_eighth_route.rst). Paths between the domains inside a partition keep 50 ps more uncertainty for the trunks' derates and offset, and ``make flat-timing`` passes them, with +10.3 ps of hold at FF where top_second_route missed by 27.4 ps
+     - ``make clock-top``: the trunks differ by -4.5 to -0.2 ps at SS and -3.8 to -0.7 ps at FF (runs/top_fourth_route.rst), against up to 12.0 ps in top_third_route. The core trunk's root delay buffer nearest the trunk is RVT, set from two trials, and the partition's trees differ by 1.4 ps. Paths between the domains inside a partition keep 50 ps more uncertainty for the trunks' derates and offset, and ``make flat-timing`` passes them with +7.3 ps of hold at FF
    * - R11
      - ``-divide_by 2`` describes a clock high for half its period, but the clock-gate divider gives 444.4 ps high in 1,777.6 ps.
      - minor

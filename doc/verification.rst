@@ -316,6 +316,9 @@ Left unchecked
 * The exact cycle of the divider phase after both resets is not checked, only that ``ctrl_phase`` keeps alternating and
   that the master works in the new phase. The phases seen are printed.
 * The bounds on internal delays above are the bench's, not the specification's.
+* A drop that lands in the same cycle as the clear of a ``DROPPED`` read is not aimed at by any run. A copy of the RTL
+  that loses such a drop passed all nine runs, and the Murphi models leave ``DROPPED`` out, so that collision is not
+  checked.
 * Flat timing keeps only the top's side of a net that crosses a partition pin. The partition's side of each clock
   pin's net, 75 um of M5 to the first tree buffer (about 1.4 kOhm and 8 fF, some 11 ps at SS), is therefore left
   out, and the partitions' registers are read that much early. Read without the top's side instead, those nets

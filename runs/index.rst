@@ -143,6 +143,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 53.9 mW at TT, 1,104 hold cells
+   * - `top_fourth_route <top_fourth_route.rst>`_
+     - make signoff, both levels, SIGNOFF PASS
+     - 0 ps (top, latch borrowing), +18.6 ps (partition)
+     - 0
+     - +10.5 ps (top), +7.3 ps (partition)
+     - 0
+     - 0
+     - 436.4 mW at TT
    * - `function_checks <function_checks.rst>`_
      - RTL
      -

@@ -115,4 +115,4 @@ The flow's extraction loads both corners in one session, which sign-off does not
 estimate of sign-off's.
 
 .. image:: part_ninth_route.png
-   :alt: the partition after routing
+   :alt: the partition after placement, which this run did not change

@@ -76,4 +76,4 @@ branch) and at FF at 105.3 ps (``make slew-part``). The position loop of the del
 slack at SS, and the worst register-to-register path 94.6 ps (``make paths-part``).
 
 .. image:: part_tenth_route.png
-   :alt: the partition after routing
+   :alt: the partition after placement, which this run did not change

@@ -4,33 +4,33 @@ osudm_part,bench_frame_bytes_per_cycle,23.872
 osudm_part,bench_hunt_max_bytes,4783
 osudm_part,bench_hunt_max_checks,192
 osudm_part,bench_max_latency_cycles,9
-osudm_part,cell_area_um2,2968.68
+osudm_part,cell_area_um2,2806.84
 osudm_part,core_area_um2,11430.7
 osudm_part,die_area_um2,11471.5
 osudm_part,excepted_endpoints,8
 osudm_part,exceptions,5
-osudm_part,hold_slack_ns,0.010295
+osudm_part,hold_slack_ns,0.007256
 osudm_part,period_ns,0.8888
-osudm_part,power_mw,55.5608
-osudm_part,setup_slack_ns,0.009965
+osudm_part,power_mw,53.875
+osudm_part,setup_slack_ns,0.018633
 osudm_part,synth_cells,19398
 osudm_part,timed_endpoints,12744
-osudm_part,wire_length_um,130590
+osudm_part,wire_length_um,127103
 osudm_top,bench_cycles,12487
 osudm_top,bench_frame_bytes_per_cycle,23.872
 osudm_top,bench_hunt_max_bytes,4783
 osudm_top,bench_hunt_max_checks,192
 osudm_top,bench_max_latency_cycles,9
-osudm_top,cell_area_um2,1106.9
+osudm_top,cell_area_um2,1132.28
 osudm_top,core_area_um2,120118
 osudm_top,die_area_um2,120506
 osudm_top,excepted_endpoints,84
 osudm_top,exceptions,9
-osudm_top,hold_slack_ns,0.008857
+osudm_top,hold_slack_ns,0.010507
 osudm_top,max_delays_ns,0.8888
 osudm_top,period_ns,0.8888
-osudm_top,power_mw,449.93
+osudm_top,power_mw,436.447
 osudm_top,setup_slack_ns,0
 osudm_top,synth_cells,2821
 osudm_top,timed_endpoints,11349
-osudm_top,wire_length_um,139629
+osudm_top,wire_length_um,138459

@@ -8,38 +8,46 @@ The routed `osudm_part` (run `part_fourth_route`), filled: counter, state and co
 
 ## Status
 
-The RTL is frozen at commit `1708156`, and a later change to it needs a reason from a report, a review or a failing test, named in its commit. `make signoff` at commit `85b0a33` rebuilt both levels from a clean checkout (run `top_third_route`). The top passed every check of the sign-off command except `levels`, which fails because the partition's own run failed on slew at FF: the 21 far loads of one 82-fanout net reached 332 ps against 320 ps. That net is still open (runs `part_seventh_route`, `part_eighth_route`), so the block is not signed off. Open items are listed in `signoff/pending`.
+The block is signed off. `make signoff` at commit `ec485d7` rebuilt both levels from a clean checkout and gave SIGNOFF PASS for `osudm_part` and `osudm_top`, and every own check passed (run `top_fourth_route`). That layout is revision A, the frozen base on which the two functional ECOs are made. The RTL is frozen at commit `1708156`, and a later change to it needs a reason from a report, a review or a failing test, named in its commit. `signoff/pending` is empty.
+
+The ECOs are in progress. Their interface sections, reference model, review, RTL and testbench patches are in place (`eco/`, `make eco-rtl`, `make eco-bench`), and their layout stage and sign-off are not yet landed. Commits after `ec485d7` change the testbench, the ECO files and the documents, not the flow or the RTL of revision A.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput, lowest partition | at least 23.8 bytes a cycle | 23.872 | bench `workload` (part_fourth_route) |
-| latency, worst frame | at most 13 cycles | 9 | bench `workload`, `latency` (part_fourth_route) |
-| hunt, any of 192 positions | found within 4,800 stream bytes | 4,783 | bench `hunt` (part_fourth_route) |
-| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 (top), 28 of 30 and 20 of 20 (partition) | signoff `mutants`, commit `e07158b` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `coverage`, commit `e07158b` |
-| partition cells, first synthesis | 26,000 estimated, 19,500 planned after it, at most 39,000 | 19,458 | runs/synthesis.rst |
-| top cells of its own, first synthesis | 12,000 estimated, 2,850 planned after it, at most 5,700 | 2,817 | runs/synthesis.rst |
-| partition starting utilization | 46% | 46.16% | `make util-part`, part_fourth_route |
-| partition setup at SS, routed | 0 or better | +10.0 ps | part_sixth_route (top_third_route) |
-| partition hold at FF, routed | 0 or better | +10.3 ps | part_sixth_route (top_third_route) |
-| partition slew at FF | at most 320 ps | 332.2 ps on 21 pins (miss) | part_sixth_route (top_third_route) |
-| partition DRC, LVS (traced) | none beyond a stock block's | 0, 0 | part_sixth_route (top_third_route) |
-| partition IR drop, static | 2% of the 3% per rail | 0.649% | part_sixth_route (top_third_route) |
-| SLVT share, partition | at most 35% | 0.42% | `make slvt-part`, top_third_route |
-| partition tree, insertion and skew at SS | 595 ps, 100 ps | 209.3 ps, 64.5 ps | `make clock-part`, part_eighth_route |
-| partition control against core tree | within 20 ps | 10.8 ps (39.9 ps in part_sixth_route, fixed since) | `make clock-part`, part_eighth_route |
-| scan chains, partition | 8 chains, every scan flop | 8 chains, 2,895 of 2,895 | `make scan-part`, top_third_route |
-| block insertion delay, `clk_core` at SS | at most 595 ps | 573.5 ps | `make clock-top`, top_third_route |
-| block skew, `clk_core` at SS | at most 100 ps | 99.5 ps | `make clock-top`, top_third_route |
-| trunks at each partition (design review R10) | within 10 ps | up to 12.0 ps at SS (miss) | `make clock-top`, top_third_route |
-| top registers against partition registers (R7) | one mean arrival | within 15.7 ps | `make clock-top`, top_third_route |
-| top setup at SS, hold at FF | 0 or better | 0 ps (latch borrowing), +8.9 ps | top_third_route |
-| top IR drop, static | 1% of the 3% per rail | 0.693% | top_third_route |
-| IR drop of both levels, VDD | at most 3% | 0.649% + 0.693% = 1.342% | `make ir-sum`, top_third_route |
-| scan chains, whole block | 8 chains, every scan flop | 8 chains, 24,077 of 24,077 | `make scan-top`, top_third_route |
-| SLVT share, whole block | at most 35% | 0.44% | `make slvt-top`, top_third_route |
-| flat timing across the hierarchy | 0 or better | hold -2.5 ps at FF on one partition-to-top path (miss); inside the partitions +10.3 ps | `make flat-timing`, top_third_route |
-| power at TT | | 449.9 mW, 444.5 mW of it the partitions | top_third_route |
+| throughput, lowest partition | at least 23.8 bytes a cycle | 23.872 | bench `workload`, top_fourth_route |
+| latency, worst frame | at most 13 cycles | 9 | bench `workload`, `latency`, top_fourth_route |
+| hunt, any of 192 positions | found within 4,800 stream bytes | 4,783 | bench `hunt`, top_fourth_route |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 (top), 28 of 30 and 20 of 20 (partition) | signoff `mutants`, top_fourth_route |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `coverage`, top_fourth_route |
+| partition cells | 26,000 estimated, 19,500 planned after the first synthesis, at most 39,000 | 19,458 at the first synthesis, 17,696 logic cells signed off | runs/synthesis.rst, top_fourth_route |
+| top cells of its own | 12,000 estimated, 2,850 planned after the first synthesis, at most 5,700 | 2,817 at the first synthesis, 2,670 logic cells signed off | runs/synthesis.rst, top_fourth_route |
+| die area, partition | at most 11,472 um2 | 11,471.5 um2 (75.6 x 151.74 um) | top_fourth_route |
+| die area, top | at most 120,506 um2 | 120,505.7 um2 (717.552 x 167.94 um) | top_fourth_route |
+| partition starting utilization | 46% | 46.16% | `make util-part`, top_fourth_route |
+| partition setup at SS, routed | 0 or better | +18.6 ps | top_fourth_route |
+| partition hold at FF, routed | 0 or better | +7.3 ps | top_fourth_route |
+| partition slew | at most 320 ps | 237.3 ps at SS, 221.4 ps at FF | `make slew-part`, top_fourth_route |
+| position loop setup at SS | at least 89 ps | +281.3 ps | `make paths-part`, top_fourth_route |
+| partition DRC, LVS (traced) | none beyond a stock block's | 0, 0 | top_fourth_route |
+| partition IR drop, static | 2% of the 3% per rail | 0.631% | top_fourth_route |
+| SLVT share, partition | at most 35% | 0.04% | `make slvt-part`, top_fourth_route |
+| partition tree, insertion and skew at SS | 595 ps, 100 ps | 191.4 ps, 26.4 ps | `make clock-part`, top_fourth_route |
+| partition control against core tree | within 20 ps | -1.4 ps at SS, -5.5 ps at FF | `make clock-part`, top_fourth_route |
+| scan chains, partition | 8 chains, every scan flop | 8 chains, 2,895 of 2,895 | `make scan-part`, top_fourth_route |
+| block insertion delay, `clk_core` at SS | at most 595 ps | 574.1 ps | `make clock-top`, top_fourth_route |
+| block skew, `clk_core` at SS | at most 100 ps | 75.2 ps | `make clock-top`, top_fourth_route |
+| block insertion delay, `clk_ctrl` at SS | at most 714 ps | 549.4 ps | `make clock-top`, top_fourth_route |
+| block skew, `clk_ctrl` at SS | at most 100 ps | 42.1 ps | `make clock-top`, top_fourth_route |
+| trunks at each partition (design review R10) | within 10 ps | -4.5 to -0.2 ps at SS, -3.8 to -0.7 ps at FF | `make clock-top`, top_fourth_route |
+| top registers against partition registers (R7) | one mean arrival | within 5.1 ps | `make clock-top`, top_fourth_route |
+| top setup at SS, hold at FF | 0 or better | 0 ps (latch borrowing into the lockup latches; +121.2 ps register to register), +10.5 ps | top_fourth_route |
+| top IR drop, static | 1% of the 3% per rail | 0.672% | top_fourth_route |
+| IR drop of both levels, VDD | at most 3% | 0.631% + 0.672% = 1.304% | `make ir-sum`, top_fourth_route |
+| scan chains, whole block | 8 chains, every scan flop | 8 chains, 24,077 of 24,077 | `make scan-top`, top_fourth_route |
+| SLVT share, whole block | at most 35% | 0.09% | `make slvt-top`, top_fourth_route |
+| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing) and +36.0 ps top to partition, hold +7.3 ps at FF within a partition and +24.1 ps partition to top | `make flat-timing`, top_fourth_route |
+| power at TT | | 436.4 mW | top_fourth_route |
+
 The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so every figure that rests on them is an estimate.
 
 ## Tools
@@ -50,7 +58,7 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's tests, the four-state runs (and the runs that must fail), the testbench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with the floorplan check, and `signoff run --early` on the placed partition and the top's netlist |
+| `make ci` | the test command: the model's tests, the four-state runs (and the runs that must fail), the testbench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with the floorplan check, `signoff run --early` on the placed partition and the top's netlist, and the ECO benches (`make eco-bench`) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each with `--record`, and every own check; hours, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=top` judges one level again |
 | `make final-part` | the partition through placement, clock trees, routing and the final database and GDS in `build/osudm_part/` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/<level>/` (doc/integration.rst) |
@@ -60,6 +68,8 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | `make fourstate`, `make fourstate-netlist` | the four-state Icarus runs of both levels' RTL, and of the routed partition |
 | `make clock-part`, `make clock-top`, `make flat-timing` | insertion and skew, and flat timing of the top with the partitions' netlists and parasitics |
 | `make util-part`, `make util-top`, `make slvt-part`, `make slvt-top`, `make ir-sum` | starting utilization, SLVT share, and the IR drop of both levels per rail |
+| `make slew-part`, `make paths-part`, `make paths-top`, `make checks-bad` | the nets with the least slew margin, the worst setup paths by class, and the utilization, SLVT and IR checks failing on bad inputs |
+| `make eco-rtl`, `make eco-bench` | the patched sources of revisions B and C under `build/eco/`, and their benches, which must pass there and fail on the frozen RTL |
 | `make model` | the Murphi models of the host port and the table pipeline (outside CI) |
 
 `.ci/run` installs what the checks need and runs `make ci`. Each flow stage is redone only when the content of its inputs changes.
@@ -78,4 +88,5 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | the design descriptions read by the sign-off command |
 | `doc/` | the interface specification, the plan, integration notes, the verification plan, the models and the design review |
+| `eco/` | the RTL and testbench patches of the two ECOs, applied to copies of the frozen sources |
 | `runs/` | the table of runs and a record of each run that decided something |
