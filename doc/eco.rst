@@ -1,0 +1,111 @@
+Functional ECOs on the routed partition
+=======================================
+
+Each functional ECO of ``osudm_part`` is made on a routed partition database by a scripted stage, so that the base placement, the clock trees and almost all wiring stay as they are. ECO 1 (revision B) is made on revision A's routed partition, and ECO 2 (revision C) on revision B's result. The frozen RTL and flow are never edited: the RTL change is a patch in ``eco/``, and ``make eco-rtl-B`` or ``make eco-rtl-C`` applies it to a copy under ``build/eco/<rev>``.
+
+Flow
+----
+
+The patched copy is synthesized by the base flow's own synthesis (``synth-part`` of ``flow.mk``) into ``build/eco_flow/<rev>/1_synth.v``. That netlist is the reference of the revision: it is ``files.synth`` of the revision's sign-off configuration, and the ECO stage takes the logic difference from it. The stages below then run in ``build/eco_flow/<rev>``, each redone only when its inputs change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Stage
+     - Script
+     - Work
+   * - ``1_2_netlist``
+     - ``eco_netlist.tcl``
+     - The synthesized netlist, linked flat into a database of its own.
+   * - ``5_3_eco_patch``
+     - ``eco_patch.tcl``, ``eco_match.tcl``
+     - Changed registers found, new cones copied in, dead logic and removed registers taken out, scan chains joined, new cells placed, touched nets routed globally.
+   * - ``5_4_eco_route``
+     - ``eco_route.tcl``
+     - Detailed route of the touched nets, extraction, setup, hold and slew at both corners, and the position loop's setup slack.
+   * - ``5_5_eco_repair``
+     - ``eco_repair.tcl``
+     - One repair round when the route stage's timing is not met, routed and extracted in the same way, else a copy.
+   * - ``6_1_final``
+     - ``final.tcl``
+     - Fill, final database and GDS, as in the base flow.
+
+No stage builds a clock tree or runs global placement again.
+
+Finding the change
+------------------
+
+Registers of the layout and of the new netlist are matched by name, with the suffix that synthesis gives a register's cell type (``$_SDFFE_PN0P_``) left out. Every net of both databases is then given a value under the same 8,192 random patterns at the leaves, which are the register outputs (by register name), the input ports and the macro outputs. Cells are evaluated from the Liberty functions, so buffers, sizes, delay cells and the scan multiplexers of the layout leave the values unchanged. Two nets of different value compute different functions of the leaves.
+
+Equal values are only candidates. A difference that needs the 16-bit header check to pass shows in one pattern of 65,536, so it is seldom among the 8,192. Each claim of equality that the stage relies on is therefore proved: the two cones are written as one Verilog miter with the leaves as inputs, Yosys maps it to an and-inverter graph, and ABC (``&sat``, up to 2,000,000 conflicts for each output) proves each difference constant. An output that is not proved counts as a difference. Parity trees of different shape, such as the header check's syndrome in two syntheses, are beyond the solver, so a cone of exclusive-or, inverter and buffer cells down to the leaves is written as a sorted sum of its leaves, and two equal sums become one node.
+
+A register that has no name in the RTL is numbered by synthesis (``u_realigner/_9309_``), and another synthesis can give it another number. The registers that are left unmatched on both sides are therefore paired where their data inputs have the same value, the netlist's register takes the layout's name, and the values are computed again, up to four times.
+
+A register whose data input has a different value, or whose equality is not proved, has a changed next-state cone. A register that is only in the layout is removed, and one that is only in the netlist is added. A register that the layout keeps but whose cone reads a removed register is rebuilt as well, because synthesis can leave a register in a cone that does not depend on it. The macros' inputs and the output ports are proved unchanged, since they come from registers beside them, and the stage stops otherwise.
+
+Patching the layout
+-------------------
+
+The new cone of each changed register is built backwards from its data pin. A net of the netlist is taken from the layout where it can be, in this order:
+
+1. a register output, port net or macro output by name;
+2. a layout net of the same value, the one whose driver is nearest the register, with delay cells last;
+3. a layout net of the inverse value, behind one new inverter;
+4. a copy of the driving gate with its inputs mapped in the same way.
+
+A value with fewer than 64 ones or zeros is matched only together with the set of leaves that the net depends on, since such a value says little about the function. Every match and every constant that a plan uses is proved as above. A match that fails is struck out, and the cones are planned again until every match holds. Only then is the plan built into the layout.
+
+Port nets themselves are never used, so that every port keeps its buffer. The netlist's own buffers are not copied, and the repair round buffers where slew asks for it. Constants share one tie cell each. New cells are named ``eco1_cell_<n>`` or ``eco2_cell_<n>``, and new nets ``eco1_net_<n>`` or ``eco2_net_<n>``.
+
+The old data net of each changed register is then swept backwards. A cell none of whose outputs has a load is removed, up to the registers, macros, ports and clock nets. A removed register's cone is swept first, because it can read the register itself. The scan chain is joined across the register (its successor's scan input takes the register's scan input), and the register is deleted. An added register becomes a scan flop (``SDFH``, as in the scan swap) named as in the netlist. It is clocked from the clock leaf net of the nearest register on its clock, takes that register's scan enable net, and is linked into the chain behind that register. The stage writes ``scan_chains.txt`` again from the stitched chains, and ``make scan-part`` shifts through every chain of the final netlist.
+
+Placement
+---------
+
+Each new cell is put at the centre of the cells that it connects to, repeated until chains of new cells settle between their fixed ends. Clock, scan enable and nets of more than 12 pins are left out of the centre. Every other placed cell is then set ``LOCKED``, ``detailed_placement`` legalizes the new cells alone, and the cells are set back to ``PLACED``. No start cell moves. Fill is removed before the patch and placed again by the final stage.
+
+Routing and timing
+------------------
+
+The patch runs between ``global_route -start_incremental`` and ``global_route -end_incremental``. Every net that gains or loses a pin loses its wires (``odb::dbWire_destroy``), and the global router gives it new guides. The route stage runs ``detailed_route`` with the settings of the base flow's route stage. On a routed block it can stop with DRT-1231 on a pin that the patch did not touch, where an old wire blocks the pin's access. The route stage then removes the wires of each net named in those messages and runs the router again, at most three times.
+
+The route stage extracts the layout as the base flow does and reports setup, hold and slew at the slow and fast corners, together with the worst setup slack of the frame position loop (registers ``header_wait``, ``candidate_*`` and ``resync_*`` of ``u_delineator``) at the slow corner. That loop must keep 89 ps, which is 10% of the core period.
+
+Where a figure is missed, the repair round reads the route stage's parasitics and runs ``repair_design``, ``repair_timing -setup`` where setup or the position loop is short, and hold repair with the kit's delay cells and a 2 ps margin. During slew and setup repair every start cell is marked ``dont_touch``, so that only the ECO's own cells are resized and no start cell grows into its neighbours. New and resized cells are legalized with the rest locked, their nets lose their wires, and the round routes and extracts as the route stage does.
+
+Checks
+------
+
+``scripts/eco_size.py`` compares the final database of a revision with its start database by instance name and counts the cells added and moved (fill, decap and tap cells left out). Cells that are resized in place and cells removed are listed but not counted. Each ECO may add or move at most 300 cells. ``make eco-size`` also reports revision C against revision A, which is not held to a limit since each ECO has its own. ``make eco-size-bad`` shifts 301 start cells of revision B by one site in a copy, and the check must fail on it.
+
+Each revision has its own sign-off configuration at both levels (``signoff/osudm_part_eco1.toml`` and the like). It includes the same locked limits as the base, with the same modes, macros, ports and allowances. The bench adds the revision's directed ECO runs as groups (``+test=eco1``, and for revision C also ``+test=eco2``), which keeps it within 12 runs. The ``[frozen]`` table compares the final layout with the start database, and its exceptions name the removed registers and cells.
+
+The top
+-------
+
+The partition's outline, pins and blockages are frozen by the ECO, so the top keeps its routed database. ``make eco1-top`` writes the changed partition's views into ``build/handoff/B/osudm_part``, runs the top's final stage again on a copy of the top's routed database with those views (fill and the GDS merge), and writes the top's views into ``build/handoff/B/osudm_top``. ``signoff/osudm_top_eco1.toml`` judges that top, with the partition's views of the revision and the partition's own sign-off run of revision B for the ``levels`` check. Revision C is the same with ``eco2``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Work
+   * - ``make eco1-part``
+     - Synthesis of revision B, the ECO stages on revision A's routed partition, the final stage and the size check.
+   * - ``make eco2-part``
+     - The same for revision C on revision B's result.
+   * - ``make eco-size``
+     - The size check of each ECO, and of both together against revision A.
+   * - ``make eco-size-bad``
+     - The size check on a copy with 301 shifted cells, which must fail.
+   * - ``make eco1-top``, ``make eco2-top``
+     - The partition's views of the revision, the top's final stage and the top's views.
+   * - ``make eco1-signoff``, ``make eco2-signoff``
+     - The sign-off command on the revision's partition and top.
+
+``ECO1_START_ODB``, ``ECO2_START_ODB`` and ``ECO_THREADS`` select the start databases and the thread count.

@@ -1,0 +1,149 @@
+include = "signoff/osudm_part.limits.toml"
+design = "build/eco/B/designs/osudm_part.json"
+patience = 4
+
+# both clocks come from one root in the top, which divides clk_core by two with a clock gate
+related_clocks = [["clk_core", "clk_ctrl"]]
+
+# the start database of the ECO, which make passes with -D eco_start=... where it builds on another
+[vars]
+eco_start = "build/osudm_part/6_1_final.odb"
+
+# the patched RTL's own synthesis, and the ECO stage's layout on revision A's routed partition
+[files]
+synth = "build/eco_flow/B/1_synth.v"
+odb = "build/eco_flow/B/6_1_final.odb"
+gds = "build/eco_flow/B/6_1_final.gds"
+
+# everything that the ECO keeps, against the database that it starts from
+[frozen]
+start = "$eco_start"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # gates of the delineator's changed next-state cones, swept once their registers take the new cones
+  "u_delineator._*_",
+  # a timing repair buffer inside those cones
+  "u_delineator.place*",
+  # a failure limit of three needs two bits of count, not three
+  "u_delineator.failures[2]$_SDFFE_PN0P_",
+  # reload_step is now 193 less the count, whose bits 0 to 2 equal those of hunt_step and whose bits 7
+  # and 8 are constant, so synthesis keeps bits 3 to 6 alone
+  "u_delineator.reload_step[0]$_DFF_P_",
+  "u_delineator.reload_step[1]$_DFF_P_",
+  "u_delineator.reload_step[2]$_DFF_P_",
+  "u_delineator.reload_step[7]$_DFF_P_",
+  "u_delineator.reload_step[8]$_DFF_P_",
+]
+reason = "ECO 1 rebuilds the next-state cones of the delineator's failure count, reload step, frame position loop and state from the new synthesis. Their old gates are removed, and the registers that the new synthesis no longer has leave the clock tree's sinks."
+
+# the revision's directed runs, one group of each ECO, beside the nine runs of the design file
+[[extra_bench]]
+top = "osudm_tb"
+files = [
+  "build/eco/B/rtl/common/clock_gate.sv",
+  "build/eco/B/rtl/common/synchronizer.sv",
+  "build/eco/B/rtl/top/reset_synchronizer.sv",
+  "build/eco/B/rtl/top/clock_divider.sv",
+  "build/eco/B/rtl/top/spine_stage.sv",
+  "build/eco/B/rtl/top/top_registers.sv",
+  "build/eco/B/rtl/top/axi_slave.sv",
+  "build/eco/B/rtl/top/osudm_top.sv",
+  "build/eco/B/tb/osudm_bench_pkg.sv",
+  "build/eco/B/tb/osudm_tb.sv"
+]
+plusargs = ["+test=eco1"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/osudm_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/osudm_part/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "low-phase lockup latch at the end of each scan chain, transparent only while the shift clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["tx_bytes[0]", "tx_bytes[1]", "tx_bytes[2]"]
+reason = "a word carries 0, 16 or 24 bytes, so the three low bits of the count are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate or reset synchronizer, so test mode has no load inside it; the port keeps the partition's pins equal to the top's scan interface"
+
+# budgets at the partition pins, derived from the top's
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 0.395]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+output_ns = [0.0, 0.485]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# the same budgets in shift mode, and the band and scan ports as shares of their clock
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.395]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 0.485]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "rst_*"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "spine_req_*"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "spine_rsp_*"
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "alarm*"
+output_pct = [0, 40]
