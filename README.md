@@ -10,7 +10,7 @@ The routed `osudm_part` (run `part_fourth_route`), filled: counter, state and co
 
 The block is signed off. `make signoff` at commit `ec485d7` rebuilt both levels from a clean checkout and gave SIGNOFF PASS for `osudm_part` and `osudm_top`, and every own check passed (run `top_fourth_route`). That layout is revision A, the frozen base on which the two functional ECOs are made. The RTL is frozen at commit `1708156`, and a later change to it needs a reason from a report, a review or a failing test, named in its commit. `signoff/pending` is empty.
 
-The ECOs are in progress. Their interface sections, reference model, review, RTL and testbench patches are in place (`eco/`, `make eco-rtl`, `make eco-bench`), and their layout stage and sign-off are not yet landed. Commits after `ec485d7` change the testbench, the ECO files and the documents, not the flow or the RTL of revision A.
+The ECOs are in progress. Their interface sections, reference model, review, RTL and testbench patches are in place (`eco/`, `make eco-rtl`, `make eco-bench`), and their layout stage is scripted (`make eco1-part`, `make eco2-part`, doc/eco.rst) but not yet run on the frozen base or signed off. Commits after `ec485d7` change the testbench, the ECO files and the documents, not the flow or the RTL of revision A.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
