@@ -79,7 +79,7 @@ Checks
 
 ``scripts/eco_size.py`` compares the final database of a revision with its start database by instance name and counts the cells added and moved (fill, decap and tap cells left out). Cells that are resized in place and cells removed are listed but not counted. Each ECO may add or move at most 300 cells. ``make eco-size`` also reports revision C against revision A, which is not held to a limit since each ECO has its own. ``make eco-size-bad`` shifts 301 start cells of revision B by one site in a copy, and the check must fail on it.
 
-Each revision has its own sign-off configuration at both levels (``signoff/osudm_part_eco1.toml`` and the like). It includes the same locked limits as the base, with the same modes, macros, ports and allowances. The bench adds the revision's directed ECO runs as groups (``+test=eco1``, and for revision C also ``+test=eco2``), which keeps it within 12 runs. The ``[frozen]`` table compares the final layout with the start database, and its exceptions name the removed registers and cells.
+Each revision has its own sign-off configuration at both levels (``signoff/osudm_part_eco1.toml`` and the like). It includes the same locked limits as the base, with the same modes, macros, ports and allowances. Its ``[[extra_bench]]`` adds the revision's directed ECO runs as one group each (``+test=eco1``, and for revision C also ``+test=eco2``), which keeps the bench within 12 runs. The sign-off command runs an extra bench in the coverage and mutant checks. The ``bench`` check runs only the design file's own runs, which the patched design files do not extend. The ``[frozen]`` table compares the final layout with the start database, and its exceptions name the removed registers and cells.
 
 The top
 -------
