@@ -50,4 +50,7 @@ test: ci
 signoff:
 	bash scripts/full_signoff.sh
 
+# every revision's views: A from the base flow, B and C from the ECO stages on A's and B's routed partition
 handoff: handoff-part handoff-top
+	$(MAKE) --no-print-directory eco1-top
+	$(MAKE) --no-print-directory eco2-top

@@ -105,7 +105,7 @@ final-part: route-part
 	$(call part_stage,6_1_final,5_2_drt,final,gds)
 
 # top stages, with the partition read from its hand-off views
-PART_VIEWS ?= build/handoff/osudm_part
+PART_VIEWS ?= build/handoff/A/osudm_part
 PART_VIEW_FILES = $(addprefix $(PART_VIEWS)/,osudm_part.lef osudm_part_SS.lib osudm_part_FF.lib osudm_part.gds)
 TOP_STAGE_INPUTS = flow/scripts/open.tcl flow/scripts/top_open.tcl flow/scripts/layout_image.py flow/osudm_top/config.mk $(TOP_SDC) $(PART_VIEW_FILES)
 

@@ -79,7 +79,9 @@ Checks
 
 ``scripts/eco_size.py`` compares the final database of a revision with its start database by instance name and counts the cells added and moved (fill, decap and tap cells left out). Cells that are resized in place and cells removed are listed but not counted. Each ECO may add or move at most 300 cells. ``make eco-size`` also reports revision C against revision A, which is not held to a limit since each ECO has its own. ``make eco-size-bad`` shifts 301 start cells of revision B by one site in a copy, and the check must fail on it.
 
-Each revision has its own sign-off configuration at both levels (``signoff/osudm_part_eco1.toml`` and the like). It includes the same locked limits as the base, with the same modes, macros, ports and allowances. Its ``[[extra_bench]]`` adds the revision's directed ECO runs as one group each (``+test=eco1``, and for revision C also ``+test=eco2``), which keeps the bench within 12 runs. The sign-off command runs an extra bench in the coverage and mutant checks. The ``bench`` check runs only the design file's own runs, which the patched design files do not extend. The ``[frozen]`` table compares the final layout with the start database, and its exceptions name the removed registers and cells.
+Each revision has its own sign-off configuration at both levels (``signoff/osudm_part_eco1.toml`` and the like). It includes the same locked limits as the base, with the same modes, macros, ports and allowances. The patched design files add the revision's directed ECO runs as one group each (``+test=eco1``, and for revision C also ``+test=eco2``, from ``eco/eco1_designs.patch`` and ``eco/eco2_designs.patch``), so the bench, gate-level, coverage and mutant checks run them, at a release too. The ``[frozen]`` table compares the final layout with the start database. Its exceptions are the cells that the ECO stage removed, by name: ``make eco-except`` writes them from the patch report (``5_3_eco_patch.rpt``) between the markers of the list, and ``make eco-except-check`` fails where the list and the report differ. ``make eco-except-bad`` leaves one removed cell out of a copy of the list, and the check must fail on it.
+
+Each ECO rebuilds the whole next-state cone of every changed register from the new synthesis, reusing a layout net wherever one of the same value is proved. ECO 1 changes the reload of the frame position loop, so its 40 changed registers take 224 new cells, against the estimate of about 50 gates, and ECO 2 takes 101 against about 40. A patch written by hand to the old gates would be smaller. Both stay within 300 cells each (``runs/eco_first.rst``).
 
 The top
 -------
@@ -103,9 +105,13 @@ Targets
      - The size check of each ECO, and of both together against revision A.
    * - ``make eco-size-bad``
      - The size check on a copy with 301 shifted cells, which must fail.
+   * - ``make eco-except``, ``make eco-except-check``, ``make eco-except-bad``
+     - The ``[frozen]`` exceptions of both partition configurations written from the patch reports, compared with them, and compared on a copy with one cell left out, which must fail.
+   * - ``make eco-images``
+     - Each ECO's added cells in red on its final partition.
    * - ``make eco1-top``, ``make eco2-top``
      - The partition's views of the revision, the top's final stage and the top's views.
    * - ``make eco1-signoff``, ``make eco2-signoff``
-     - The sign-off command on the revision's partition and top.
+     - The sign-off command on the revision's partition and then its top (``ECO_SIGNOFF_FLAGS`` adds ``--release`` and ``--record``).
 
 ``ECO1_START_ODB``, ``ECO2_START_ODB`` and ``ECO_THREADS`` select the start databases and the thread count.

@@ -122,7 +122,7 @@ The block's 3% static IR drop per rail is measured from its M7 supply pins, so t
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into ``build/handoff/<level>/``, where the level is ``osudm_part`` or ``osudm_top``. Chip integration uses ``osudm_top``. The partition's views serve hierarchical timing of the top.
+``make handoff`` writes the views of each revision and level into ``build/handoff/<revision>/<level>/``, where the revision is ``A``, ``B`` or ``C`` (see `Revisions`_) and the level is ``osudm_part`` or ``osudm_top``. Chip integration uses ``osudm_top``. The partition's views serve hierarchical timing of the top, and the partition's netlist completes the top's.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,70 @@ Hand-off views
 
 The top's netlist instantiates ``osudm_part`` eight times, and the partition's netlist completes it. Each Liberty view is written in a session of its own with only that corner's libraries, from the functional constraints without their driving cells. ``clk_core`` is the only clock of the top's views. The AXI4-Lite, ``irq`` and band arcs of ``clk_ctrl`` registers are given from ``clk_core``, whose rising edges they share, so the chip's constraints must give those paths the two core cycles of the control clock, in the phase that ``ctrl_phase`` marks.
 
-The memories are the kit's ``fakeram`` macros. The kit has no layout for them, so the GDS references them by name only, and their only timing view is typical, derated by 10% in sign-off. Timing through them, in the Liberty views too, is therefore an estimate until real SRAMs replace them. The base design and each ECO revision are handed over with the same views.
+The memories are the kit's ``fakeram`` macros. The kit has no layout for them, so the GDS references them by name only, and their only timing view is typical, derated by 10% in sign-off. Timing through them, in the Liberty views too, is therefore an estimate until real SRAMs replace them.
+
+Revisions
+---------
+
+The block has three revisions. Each is handed over with the full set of views above, in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Revision
+     - Made from
+     - Change
+   * - A
+     - the RTL and flow of this repository
+     - the base design
+   * - B
+     - revision A's routed partition, by ECO 1
+     - three consecutive header CRC failures in SYNC (eight in revision A) return the delineator to HUNT, and the hunt resumes at the byte after the failed header, as the interface specification's section "Revision B (ECO 1)" gives
+   * - C
+     - revision B's routed partition, by ECO 2
+     - a sequence number that jumps to zero on a connection's first frame after its enable is set counts as a restart, not a sequence error, as the section "Revision C (ECO 2)" gives
+
+Both ECOs change only ``osudm_part``. Its outline, pins, pin order and obstructions and the top's own cells, clock tree and routing are the same in all three revisions; the sign-off runs of each revision check this against the database that the ECO starts from (``[frozen]`` of the revision's configurations).
+
+At the ports and registers:
+
+- The ports, their timing budgets and the address map are the same. ``ID`` reads the same value in all three revisions, so software cannot tell them apart by a register; the chip must record which revision it carries.
+- Revision B loses delineation after three failed headers, so on a degraded stream ``SYNC_LOSSES`` counts more losses, alarm 0 rises sooner, and ``STATUS`` reads HUNT sooner than in revision A. ``CRC_ERRORS`` counts each failed header as before. Revision C counts a restart on a connection's first frame after enabling in the connection's ``frames`` counter but not in ``seq_errors``, and sets neither ``seq_error`` nor ``tx_error`` for it. The interface specification's sections give every register that shows each change.
+- The scan chains keep their ports and order. ECO 1 removes six flops from each partition (the third bit of the failure count and five bits of the reload step that the new logic no longer needs), so six chain positions of each partition are gone in revisions B and C; ECO 2 adds and removes no flop. Test patterns must be generated again for each revision, since the logic and, for B and C, the chain lengths differ.
+
+Which views belong together: the top's views of a revision are made with the partition's views of the same revision. The top's GDS merges that revision's partition, its Liberty views time through that revision's partition, and its netlist is completed by ``build/handoff/<revision>/osudm_part/osudm_part.v``. Views of different revisions must not be mixed.
+
+``make handoff-diff`` compares every view of revisions B and C with revision A's, file by file (``build/handoff/diff.rpt``). What a swap of revisions means at the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - View
+     - Between revisions
+     - What chip integration checks again
+   * - LEF (both levels)
+     - equal
+     - nothing: floorplan, pin access and chip routing stay
+   * - top netlist
+     - equal
+     - nothing for the top's own cells
+   * - partition netlist
+     - differs
+     - the chip's equivalence and LVS with the new netlist; test patterns
+   * - GDS (both levels)
+     - differs inside the partitions only
+     - the chip's DRC and LVS with the merged GDS
+   * - Liberty, SPEF (both levels)
+     - differ by the ECO's cells and wires; port arcs move by fractions of a picosecond
+     - chip timing with the new views
+   * - top SDC
+     - equal
+     - nothing
+   * - partition SDC
+     - the same budgets; the reference register that the constraints name for the clock's arrival may differ
+     - nothing for the chip; a hierarchical flow that reads the partition's constraints reads the revision's copy
 
 Power
 -----

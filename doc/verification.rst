@@ -324,6 +324,69 @@ Left unchecked
   out, and the partitions' registers are read that much early. Read without the top's side instead, those nets
   had no parasitics at all.
 
+Revisions B and C
+-----------------
+
+The ECO patches of the bench (``eco/eco1_tb.patch``, ``eco/eco2_tb.patch``) make the bench's reference follow the
+revision, and add directed runs of each ECO. ``eco/eco1_designs.patch`` and ``eco/eco2_designs.patch`` add the
+group runs ``eco1`` and ``eco2`` to the run lists of both design files of the patched copies, so that the bench,
+gate-level, coverage and mutant checks of each revision's sign-off run them, at a release too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Checks
+   * - ``eco1_three_failures``
+     - Three failed headers in a row return the delineator to HUNT, and the hunt resumes at the failed header's byte
+       plus 193, the next position.
+   * - ``eco1_two_failures_and_a_pass``
+     - Two failures and a pass keep SYNC, and the count starts again.
+   * - ``eco1_wrap``
+     - A loss at position 191 resumes at position 0.
+   * - ``eco1_every_position``
+     - After a restart a frame is found at every one of the 192 positions.
+   * - ``eco1_core_reset``
+     - A core reset clears the count and restarts the hunt at byte 0.
+   * - ``eco2_restart_on_first_frame``
+     - A jump to zero on a connection's first frame after enabling counts as a restart.
+   * - ``eco2_later_jump_to_zero``
+     - A jump to zero on a later frame is a sequence error.
+   * - ``eco2_first_frame_jumps_elsewhere``
+     - A first frame that jumps to another number is a sequence error.
+   * - ``eco2_rewrite_does_not_rearm``
+     - A configuration rewrite of an enabled connection does not mark its next frame as a first frame.
+   * - ``eco2_core_reset``
+     - A core reset clears the first-frame mark.
+   * - ``eco2_counters_once``
+     - Each outcome changes each counter exactly once.
+
+``make eco-bench`` (part of ``make ci``) builds the patched benches and runs every run on the patched RTL, where
+each must pass, and the ECO runs on the frozen RTL, where each must fail through the bench's own ``$fatal``.
+
+Mutants are drawn on the patched RTL by the sign-off runs of ``signoff/osudm_part_eco1.toml``,
+``osudm_part_eco2.toml``, ``osudm_top_eco1.toml`` and ``osudm_top_eco2.toml``. Two survivors are new to the
+revisions; the others are those of revision A below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason it survives
+   * - ``host_port_core``, the term for the clear of ``spare`` inverted in the state macro enable (revision B,
+       partition level)
+     - As in revision A: ``spare`` is never set in revision B, so the enabling write writes the row back as it was
+       read either way. In revision C a delivered frame sets ``spare`` and the runs catch this mutant.
+   * - ``delineator``, bit 1 of the incremented failure count inverted where a failed header loads it (revisions B
+       and C, top level, in partition 5)
+     - The count has two bits and only its value 2 is read, as the third failure. From 0, the mutant counts 3, then
+       (3 + 1) mod 4 with bit 1 inverted, which is 2, so the third failure still finds 2. A failure that ends SYNC
+       loads 2 in place of 0, but in HUNT and PRESYNC the count is not read, and SYNC is entered only through a
+       passing header, which loads 0. So no input sequence tells the mutant from the design. This is an argument,
+       not a tool's proof: the sign-off command's proof did not decide within its time at the top level.
+
 Mutants
 -------
 

@@ -1,6 +1,6 @@
 ECO_FLOW ?= build/eco_flow
 ECO_THREADS ?= $(FLOW_THREADS)
-ECO_HANDOFF_HOME ?= $(HANDOFF_HOME)
+ECO_HANDOFF_HOME ?= $(HANDOFF_ROOT)
 
 # ECO 1 is made on revision A's routed partition, ECO 2 on revision B's
 ECO1_START_ODB ?= $(PART_BUILD)/6_1_final.odb
@@ -47,7 +47,7 @@ eco1-part: eco-synth-B
 	$(call eco_layout,B,$(ECO1_START_ODB),eco1)
 	$(call eco_size_check,eco1,$(ECO1_START_ODB),$(ECO_FLOW)/B/6_1_final.odb,--limit $(ECO_SIZE_LIMIT))
 
-eco2-part: eco-synth-C
+eco2-part: eco-synth-C $(if $(filter $(ECO_FLOW)/B/6_1_final.odb,$(ECO2_START_ODB)),eco1-part)
 	@test -f $(ECO2_START_ODB) || { echo "eco2-part: no $(ECO2_START_ODB), run make eco1-part first"; exit 1; }
 	$(call eco_layout,C,$(ECO2_START_ODB),eco2)
 	$(call eco_size_check,eco2,$(ECO2_START_ODB),$(ECO_FLOW)/C/6_1_final.odb,--limit $(ECO_SIZE_LIMIT))
@@ -83,10 +83,10 @@ eco-size-bad:
 
 # the changed partition's views, in a hand-off folder of its revision
 .PHONY: eco1-views eco2-views
-eco1-views:
+eco1-views: eco1-part
 	$(MAKE) --no-print-directory handoff-part HANDOFF_HOME=$(ECO_HANDOFF_HOME)/B PART_BUILD=$(ECO_FLOW)/B
 
-eco2-views:
+eco2-views: eco2-part
 	$(MAKE) --no-print-directory handoff-part HANDOFF_HOME=$(ECO_HANDOFF_HOME)/C PART_BUILD=$(ECO_FLOW)/C
 
 # The top keeps its routed database, because the partition's abstract (outline, pins and blockages) is
@@ -115,12 +115,61 @@ eco1-top: eco1-views
 eco2-top: eco2-views
 	$(call eco_top,C)
 
-# sign-off of each revision at both levels
-.PHONY: eco1-signoff eco2-signoff
-eco1-signoff:
-	$(SIGNOFF) run signoff/osudm_part_eco1.toml -j $(ECO_THREADS) -D eco_start=$(ECO1_START_ODB)
-	$(SIGNOFF) run signoff/osudm_top_eco1.toml -j $(ECO_THREADS) -D part_views=$(ECO_HANDOFF_HOME)/B/osudm_part
+# sign-off of each revision at both levels; the top's run reads the partition's report, so the partition
+# goes first. ECO_SIGNOFF_FLAGS adds --release and --record in the release run.
+ECO_SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_CORES ?= $(ECO_THREADS)
+.PHONY: eco1-signoff eco2-signoff eco1-signoff-part eco1-signoff-top eco2-signoff-part eco2-signoff-top
+eco1-signoff: eco1-signoff-part
+	$(MAKE) --no-print-directory eco1-signoff-top
 
-eco2-signoff:
-	$(SIGNOFF) run signoff/osudm_part_eco2.toml -j $(ECO_THREADS) -D eco_start=$(ECO2_START_ODB)
-	$(SIGNOFF) run signoff/osudm_top_eco2.toml -j $(ECO_THREADS) -D part_views=$(ECO_HANDOFF_HOME)/C/osudm_part
+eco2-signoff: eco2-signoff-part
+	$(MAKE) --no-print-directory eco2-signoff-top
+
+eco1-signoff-part:
+	$(SIGNOFF) run signoff/osudm_part_eco1.toml -j $(ECO_SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) -D eco_start=$(ECO1_START_ODB)
+
+eco1-signoff-top:
+	$(SIGNOFF) run signoff/osudm_top_eco1.toml -j $(ECO_SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) \
+	  -D part_views=$(ECO_HANDOFF_HOME)/B/osudm_part
+
+eco2-signoff-part:
+	$(SIGNOFF) run signoff/osudm_part_eco2.toml -j $(ECO_SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) -D eco_start=$(ECO2_START_ODB)
+
+eco2-signoff-top:
+	$(SIGNOFF) run signoff/osudm_top_eco2.toml -j $(ECO_SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) \
+	  -D part_views=$(ECO_HANDOFF_HOME)/C/osudm_part
+
+# the [frozen] except lists of the partitions' ECO configurations: the cells that each ECO stage removed
+ECO_EXCEPT = $(PYTHON) scripts/eco_except.py
+.PHONY: eco-except eco-except-check eco-except-bad
+eco-except:
+	$(ECO_EXCEPT) $(ECO_FLOW)/B/5_3_eco_patch.rpt signoff/osudm_part_eco1.toml
+	$(ECO_EXCEPT) $(ECO_FLOW)/C/5_3_eco_patch.rpt signoff/osudm_part_eco2.toml
+
+eco-except-check:
+	$(ECO_EXCEPT) --check $(ECO_FLOW)/B/5_3_eco_patch.rpt signoff/osudm_part_eco1.toml
+	$(ECO_EXCEPT) --check $(ECO_FLOW)/C/5_3_eco_patch.rpt signoff/osudm_part_eco2.toml
+
+# a copy of the ECO 1 configuration with one removed cell left out, which the check must fail (status 1)
+eco-except-bad:
+	mkdir -p $(ECO_FLOW)/size/bad
+	awk 'BEGIN { dropped = 0 } /^  "u_delineator\./ && !dropped { dropped = 1; next } { print }' \
+	  signoff/osudm_part_eco1.toml > $(ECO_FLOW)/size/bad/osudm_part_eco1.toml
+	@status=0; $(ECO_EXCEPT) --check $(ECO_FLOW)/B/5_3_eco_patch.rpt $(ECO_FLOW)/size/bad/osudm_part_eco1.toml \
+	    > $(ECO_FLOW)/size/bad/except.log 2>&1 || status=$$?; cat $(ECO_FLOW)/size/bad/except.log; \
+	  if [ $$status -eq 1 ] && grep -q "1 removed cells not listed" $(ECO_FLOW)/size/bad/except.log; then \
+	    echo "eco-except-bad: the list without one removed cell fails the check as expected"; \
+	  else \
+	    echo "eco-except-bad: the check gave status $$status on a list without one removed cell, not the expected failure"; exit 1; \
+	  fi
+
+# each ECO's added cells in red on its final partition, for the run records
+ECO_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x32.lef fakeram7_256x34.lef fakeram_256x64.lef)
+# a Python with the klayout module
+ECO_IMAGE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+.PHONY: eco-images
+eco-images:
+	$(ECO_IMAGE_PYTHON) flow/scripts/eco_image.py $(ECO_FLOW)/B/6_1_final.def $(ECO_FLOW)/size/eco1.txt $(ECO_FLOW)/eco1.png --lef $(ECO_IMAGE_LEFS)
+	$(ECO_IMAGE_PYTHON) flow/scripts/eco_image.py $(ECO_FLOW)/C/6_1_final.def $(ECO_FLOW)/size/eco2.txt $(ECO_FLOW)/eco2.png --lef $(ECO_IMAGE_LEFS)

@@ -1,4 +1,6 @@
-HANDOFF_HOME = build/handoff
+# every revision and level in a folder of its own: build/handoff/A/osudm_part, build/handoff/B/osudm_top, ...
+HANDOFF_ROOT = build/handoff
+HANDOFF_HOME = $(HANDOFF_ROOT)/A
 HANDOFF_PART = $(HANDOFF_HOME)/osudm_part
 HANDOFF_TOP = $(HANDOFF_HOME)/osudm_top
 HANDOFF_CORNERS = SS TT FF
@@ -108,4 +110,23 @@ $(HANDOFF_TOP)/views.rpt: $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/osudm_top_%.lib) $(
 	  --report $@ || { rm -f $@; exit 1; }
 
 clean-handoff:
-	rm -rf $(HANDOFF_HOME)
+	rm -rf $(HANDOFF_ROOT)
+
+# which views of revisions B and C differ from revision A's, file by file; a missing view fails
+HANDOFF_REVISIONS = B C
+.PHONY: handoff-diff
+handoff-diff:
+	@status=0; mkdir -p $(HANDOFF_ROOT); : > $(HANDOFF_ROOT)/diff.rpt; \
+	for level in osudm_part osudm_top; do \
+	  for file in $$(cd $(HANDOFF_ROOT)/A/$$level 2>/dev/null && ls *.gds *.lef *.v *.lib *.spef *.sdc 2>/dev/null); do \
+	    line="$$level/$$file:"; \
+	    for rev in $(HANDOFF_REVISIONS); do \
+	      if [ ! -f $(HANDOFF_ROOT)/$$rev/$$level/$$file ]; then line="$$line $$rev missing"; status=1; \
+	      elif cmp -s $(HANDOFF_ROOT)/A/$$level/$$file $(HANDOFF_ROOT)/$$rev/$$level/$$file; then line="$$line $$rev equal"; \
+	      else line="$$line $$rev differs"; fi; \
+	    done; \
+	    echo "$$line" >> $(HANDOFF_ROOT)/diff.rpt; \
+	  done; \
+	done; \
+	[ -s $(HANDOFF_ROOT)/diff.rpt ] || { echo "handoff-diff: no views of revision A in $(HANDOFF_ROOT)/A"; status=1; }; \
+	cat $(HANDOFF_ROOT)/diff.rpt; exit $$status

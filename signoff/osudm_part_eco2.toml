@@ -20,27 +20,62 @@ gds = "build/eco_flow/C/6_1_final.gds"
 start = "$eco_start"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # gates of the sequence check's changed next-state cones, swept once their registers take the new cones
-  "u_sequence_check._*_",
+  # begin: cells that the ECO stage removed, written by scripts/eco_except.py from its patch report
+  "u_sequence_check._523_",
+  "u_sequence_check._558_",
+  "u_sequence_check._559_",
+  "u_sequence_check._560_",
+  "u_sequence_check._561_",
+  "u_sequence_check._562_",
+  "u_sequence_check._563_",
+  "u_sequence_check._564_",
+  "u_sequence_check._565_",
+  "u_sequence_check._566_",
+  "u_sequence_check._568_",
+  "u_sequence_check._569_",
+  "u_sequence_check._570_",
+  "u_sequence_check._571_",
+  "u_sequence_check._572_",
+  "u_sequence_check._573_",
+  "u_sequence_check._574_",
+  "u_sequence_check._575_",
+  "u_sequence_check._576_",
+  "u_sequence_check._577_",
+  "u_sequence_check._578_",
+  "u_sequence_check._579_",
+  "u_sequence_check._580_",
+  "u_sequence_check._581_",
+  "u_sequence_check._582_",
+  "u_sequence_check._583_",
+  "u_sequence_check._584_",
+  "u_sequence_check._585_",
+  "u_sequence_check._586_",
+  "u_sequence_check._587_",
+  "u_sequence_check._588_",
+  "u_sequence_check._589_",
+  "u_sequence_check._590_",
+  "u_sequence_check._591_",
+  "u_sequence_check._593_",
+  "u_sequence_check._594_",
+  "u_sequence_check._598_",
+  "u_sequence_check._599_",
+  "u_sequence_check._600_",
+  "u_sequence_check._601_",
+  "u_sequence_check._602_",
+  "u_sequence_check._603_",
+  "u_sequence_check._607_",
+  "u_sequence_check._608_",
+  "u_sequence_check._611_",
+  "u_sequence_check._811_",
+  "u_sequence_check._812_",
+  "u_sequence_check._813_",
+  "u_sequence_check._814_",
+  "u_sequence_check._832_",
+  "u_sequence_check._833_",
+  "u_sequence_check._836_",
+  # end of the cells that the ECO stage removed
 ]
-reason = "ECO 2 rebuilds the next-state cones of the sequence check's error flags and of the state row's spare and error bits (write_data_q[32] and [33] of both state macro wrappers) from the new synthesis, and their old gates are removed. No register is added or removed."
-
-# the revision's directed runs, one group of each ECO, beside the nine runs of the design file
-[[extra_bench]]
-top = "osudm_tb"
-files = [
-  "build/eco/C/rtl/common/clock_gate.sv",
-  "build/eco/C/rtl/common/synchronizer.sv",
-  "build/eco/C/rtl/top/reset_synchronizer.sv",
-  "build/eco/C/rtl/top/clock_divider.sv",
-  "build/eco/C/rtl/top/spine_stage.sv",
-  "build/eco/C/rtl/top/top_registers.sv",
-  "build/eco/C/rtl/top/axi_slave.sv",
-  "build/eco/C/rtl/top/osudm_top.sv",
-  "build/eco/C/tb/osudm_bench_pkg.sv",
-  "build/eco/C/tb/osudm_tb.sv"
-]
-plusargs = ["+test=eco1", "+test=eco2"]
+reason = "ECO 2 rebuilds the next-state cones of the sequence check's error flags and of the state row's spare and error bits (write_data_q[32] and [33] of both state macro wrappers) from the new synthesis. The cells listed are the old gates of those cones; no register is added or removed. make eco-except writes the list from the ECO stage's report, and the ECO lane of make signoff checks it."
 
 [[mode]]
 name = "func"

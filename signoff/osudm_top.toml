@@ -64,9 +64,9 @@ reason = "AXI4-Lite addresses are word aligned and the two low bits are ignored"
 # the hardened partition, from its hand-off views
 [[macro]]
 name = "osudm_part"
-lef = "build/handoff/osudm_part/osudm_part.lef"
-gds = "build/handoff/osudm_part/osudm_part.gds"
-lib = { slow = "build/handoff/osudm_part/osudm_part_SS.lib", typical = "build/handoff/osudm_part/osudm_part_TT.lib", fast = "build/handoff/osudm_part/osudm_part_FF.lib" }
+lef = "build/handoff/A/osudm_part/osudm_part.lef"
+gds = "build/handoff/A/osudm_part/osudm_part.gds"
+lib = { slow = "build/handoff/A/osudm_part/osudm_part_SS.lib", typical = "build/handoff/osudm_part/osudm_part_TT.lib", fast = "build/handoff/osudm_part/osudm_part_FF.lib" }
 
 # the same budgets in shift mode, and scan and phase ports as shares of their clock
 [[timing.port]]

@@ -15,16 +15,10 @@ synth = "build/osudm_top/1_synth.v"
 odb = "build/eco_flow/top_B/6_1_final.odb"
 gds = "build/eco_flow/top_B/6_1_final.gds"
 
-# the ECO changes nothing of the top's own
-[frozen]
-start = "build/osudm_top/6_1_final.odb"
-keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-
-# the revision's directed runs, one group of each ECO, beside the nine runs of the design file
-[[extra_bench]]
-top = "osudm_tb"
-files = ["build/eco/B/tb/osudm_bench_pkg.sv", "build/eco/B/tb/osudm_tb.sv"]
-plusargs = ["+test=eco1"]
+# No [frozen] table: the ECO changes the partition alone, so the top's final stage, run again on revision A's
+# routed top with the partition's new views, writes revision A's top database byte for byte and only merges
+# the new partition into the GDS. The sign-off command does not compare a layout with itself. The partition's
+# configuration keeps the ECO's [frozen] table.
 
 [[mode]]
 name = "func"

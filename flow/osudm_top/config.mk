@@ -26,7 +26,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # hardened partition, read from its hand-off views after synthesis
-export PART_VIEW_DIR ?= $(PROJECT_ROOT)/build/handoff/osudm_part
+export PART_VIEW_DIR ?= $(PROJECT_ROOT)/build/handoff/A/osudm_part
 export PART_LEF = $(PART_VIEW_DIR)/osudm_part.lef
 export PART_SLOW_LIB = $(PART_VIEW_DIR)/osudm_part_SS.lib
 export PART_FAST_LIB = $(PART_VIEW_DIR)/osudm_part_FF.lib

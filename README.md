@@ -8,9 +8,19 @@ The routed `osudm_part` (run `part_fourth_route`), filled: counter, state and co
 
 ## Status
 
-The block is signed off. `make signoff` at commit `ec485d7` rebuilt both levels from a clean checkout and gave SIGNOFF PASS for `osudm_part` and `osudm_top`, and every own check passed (run `top_fourth_route`). That layout is revision A, the frozen base on which the two functional ECOs are made. The RTL is frozen at commit `1708156`, and a later change to it needs a reason from a report, a review or a failing test, named in its commit. `signoff/pending` is empty.
+The block has three revisions, each built by `make signoff` from a clean checkout and judged at both levels:
 
-The ECOs are in progress. Their interface sections, reference model, review, RTL and testbench patches are in place (`eco/`, `make eco-rtl`, `make eco-bench`), and their layout stage is scripted (`make eco1-part`, `make eco2-part`, doc/eco.rst) but not yet run on the frozen base or signed off. Commits after `ec485d7` change the testbench, the ECO files and the documents, not the flow or the RTL of revision A.
+| Revision | Made from | Change | Partition | Top |
+|---|---|---|---|---|
+| A | the RTL and flow of this repository | the base design | `signoff/osudm_part.toml` | `signoff/osudm_top.toml` |
+| B | A's routed partition, by ECO 1 | three failed headers in a row (eight in A) end SYNC, and the hunt resumes at the failed header's byte plus 193 | `signoff/osudm_part_eco1.toml` | `signoff/osudm_top_eco1.toml` |
+| C | B's routed partition, by ECO 2 | a sequence number that jumps to zero on a connection's first frame after enabling is a restart, not an error | `signoff/osudm_part_eco2.toml` | `signoff/osudm_top_eco2.toml` |
+
+Release 1.0 is the commit at which one `make signoff` from a clean checkout passes at every level of every revision. That run has not yet been made for revisions B and C.
+
+Revision A's layout is the one that `make signoff` gave at commit `ec485d7` (run `top_fourth_route`), and the flow of revision A has not changed since, so it rebuilds that layout exactly. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` is empty.
+
+The targets below are those of revision A. The ECOs' own figures follow them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,9 +69,9 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the model's tests, the four-state runs (and the runs that must fail), the testbench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with the floorplan check, `signoff run --early` on the placed partition and the top's netlist, and the ECO benches (`make eco-bench`) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each with `--record`, and every own check; hours, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=top` judges one level again |
+| `make signoff` | revisions A, B and C from a clean checkout to GDS at both levels, the sign-off command on each of the six configurations with `--release` (the revisions' with `--record`), and every own check of each revision, in three lanes side by side; hours, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=top` judges one level again |
 | `make final-part` | the partition through placement, clock trees, routing and the final database and GDS in `build/osudm_part/` |
-| `make handoff` | the hand-off views of both levels in `build/handoff/<level>/` (doc/integration.rst) |
+| `make handoff` | the hand-off views of every revision and level in `build/handoff/<revision>/<level>/`, and `make handoff-diff` to compare them (doc/integration.rst) |
 | `make final-top` | the top from its netlist to GDS, with the partition from its views |
 | `make scan-part`, `make scan-top` | the shift through every scan chain of a level's final netlist |
 | `make scan-inputs-part`, `make scan-inputs-top` | the proof that scan links carry no functional path while `scan_en` is low, on which the functional mode's setup false paths to them rest |
@@ -70,6 +80,9 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | `make util-part`, `make util-top`, `make slvt-part`, `make slvt-top`, `make ir-sum` | starting utilization, SLVT share, and the IR drop of both levels per rail |
 | `make slew-part`, `make paths-part`, `make paths-top`, `make checks-bad` | the nets with the least slew margin, the worst setup paths by class, and the utilization, SLVT and IR checks failing on bad inputs |
 | `make eco-rtl`, `make eco-bench` | the patched sources of revisions B and C under `build/eco/`, and their benches, which must pass there and fail on the frozen RTL |
+| `make eco1-part`, `make eco2-part` | ECO 1 on revision A's routed partition and ECO 2 on revision B's, to GDS in `build/eco_flow/<revision>/`, with the size check (doc/eco.rst) |
+| `make eco-size`, `make eco-size-bad`, `make eco-except-check`, `make eco-except-bad` | the cells each ECO added or moved, at most 300, and the `[frozen]` exceptions against the removed cells, each also on a bad input |
+| `make eco1-top`, `make eco2-top`, `make eco1-signoff`, `make eco2-signoff` | the revision's views and top, and the sign-off command on its partition and top |
 | `make model` | the Murphi models of the host port and the table pipeline (outside CI) |
 
 `.ci/run` installs what the checks need and runs `make ci`. Each flow stage is redone only when the content of its inputs changes.
@@ -83,10 +96,10 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | `model/` | the Python reference model and its tests, and the Murphi models in `murphi/` |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages of each level, and the hand-off scripts |
-| `mk/` | make targets of the own checks and the hand-off views |
+| `mk/` | make targets of the own checks, the hand-off views and the ECOs |
 | `scripts/` | the floorplan check, the stage hashing and the own checks listed above |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | the design descriptions read by the sign-off command |
 | `doc/` | the interface specification, the plan, integration notes, the verification plan, the models and the design review |
-| `eco/` | the RTL and testbench patches of the two ECOs, applied to copies of the frozen sources |
+| `eco/` | the RTL, testbench and design-file patches of the two ECOs, applied to copies of the frozen sources |
 | `runs/` | the table of runs and a record of each run that decided something |
