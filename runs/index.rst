@@ -151,6 +151,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 436.4 mW at TT
+   * - `eco_first <eco_first.rst>`_
+     - ECO 1 and ECO 2 on the routed partition, both partitions SIGNOFF PASS
+     - +18.9 ps (B), +18.8 ps (C)
+     - 0
+     - +7.3 ps (B, C)
+     - 0
+     - 0
+     - 2,800.5 um2 (B), 2,804.7 um2 (C) of cells; 241 and 101 cells added
    * - `function_checks <function_checks.rst>`_
      - RTL
      -
