@@ -156,7 +156,7 @@ The two ECOs were reviewed in the same way before their patches were written, fr
    * - E9
      - The requirements estimate 2 flops for ECO 1 and the plan has two new flops join the nearest clock leaf and scan chain. The change as specified, and with the fix of E1, adds none. The failure count needs 2 bits instead of 3, so a resynthesised count loses a flop, and the ECO script would have to close a scan chain around it, which the plan does not provide for. The reload adds an increment modulo 48 and one modulo 192 to the candidate loop, no deeper than the existing step of 25, and that loop had 374.4 ps of slack in the trial placement against the 88.9 ps that the plan reserves (runs/part_trial_place.rst).
      - minor
-     - The plan now says that ECO 1 removes the count's third flop and adds none, so its scan chain is one shorter and the ECO stage joins the chain across the removed flop.
+     - The plan now says that ECO 1 removes the count's third flop and adds none, so its scan chain is one shorter and the ECO stage joins the chain across the removed flop. The resynthesis also drops five bits of the reload step that the new reload makes constant or equal to other flops, so revision B has six flops fewer, all on chain 7 (362 to 356), with the position loop at +263.2 ps (runs/eco_first.rst).
      - the scan shift simulation through every chain and the equivalence of ECO 1 to its changed RTL
    * - E10
      - Restart on the first frame. With ``spare`` 0, *r* = 0 and *e* not 0, the frame is delivered with ``tx_error`` 0, ``frames`` is incremented, ``seq_errors`` and ``seq_error`` are unchanged, and the row is written with ``expected`` 1, ``last`` 0 and ``spare`` 1. With *e* = 0 the frame is simply in sequence. In ``sequence_check`` the gap and repeat terms feed the registered flags, which give ``tx_error`` and the ``seq_errors`` count, and also the ``seq_error`` bit of the write-back. A patch that clears only the registered flags would set ``seq_error`` on a restart.
@@ -171,7 +171,7 @@ The two ECOs were reviewed in the same way before their patches were written, fr
    * - E12
      - Rewrites and arming (R12). A configuration write that leaves ``enable`` at 1 does not write the state row, so ``spare`` stays 1 and a later jump to zero is an error. A connection enabled with ``seq_check`` 0 spends its mark on its first delivered frame, so turning the check on by a rewrite gives no restart. Only a write of ``enable`` 0 followed by ``enable`` 1 arms the mark again, and frames between the two are dropped and counted in ``DROPPED``. This reads the requirement's "first frame after the enable bit is set" literally and agrees with the plan, in which ``host_port_core`` is unchanged. The mutant that inverts the clear of ``spare`` in ``host_port_core`` survives on revision A only because ``spare`` is always 0 there.
      - none
-     - None needed in the text. On revision C that mutant must be killed.
+     - None needed in the text. On revision C that mutant must be killed. It is: the ``eco2`` run catches it in the mutant run of revision C's partition (runs/eco_first.rst).
      - ``eco2 rewrite does not re-arm``, which must include the disable and enable step as ``test_rewrite_of_an_enabled_connection_does_not_rearm`` does, and the mutant run of the ECO 2 sign-off. The check turned on later is in ``test_restart_and_error_counted_exactly_once``
    * - E13
      - An enabling write against a frame of the same connection, worked through ``host_port_core`` cycle by cycle. The operation starts in cycle *S* only if no PRESYNC or SYNC header check is at edge 4 in *S*, *S* - 1 or *S* - 2, it is abandoned if one arrives in *S* + 1 or *S* + 2, and it writes the configuration and state rows in the same cycle *S* + 2. A frame checked in *S* - 3 or earlier has written its state row by *S* - 1, and one checked in *S* + 3 or later reads both new rows. No frame sees the new ``enable`` with the old ``spare``, and none writes back over the clear. The text says that "a new frame" abandons the write, while every header check in PRESYNC or SYNC does so, of any connection and whether it passes or not.
@@ -196,7 +196,7 @@ The two ECOs were reviewed in the same way before their patches were written, fr
    * - E17
      - The ECO 2 change lies on the partition's slowest register paths in the trial placement, from the state macro output to the write-back flop of ``seq_error`` (119.4 ps of slack) and to the sequence flags (143.8 ps), while the plan reserves slack for ECO 1's loop alone (runs/part_trial_place.rst). The zero test of *r* comes from a register, so the change adds one gate at the end of the compare on both paths.
      - minor
-     - Open until the ECO 2 partition is timed.
+     - Timed on revision C's sign-off parasitics: the state macro read to the ``spare`` write-back flop has 82.4 ps at SS (115.0 ps in revision A) and to ``decision_error[0]`` 95.6 ps (143.7 ps). The partition's worst setup stays +18.8 ps, at a scan input (runs/eco_first.rst).
      - setup at SS in the ECO 2 sign-off. No test before the patch
 
 The changes of E1, E2, E6, E13, E14 and E15 were made to the interface specification and the model before the RTL patches were written, and the plan took the decision of E9. E8 falls to the testbench patches of the ECOs, and E17 to the timing of the ECO 2 partition. The ECO tests named above are written with those patches, and the model tests are in place.
