@@ -383,9 +383,11 @@ revisions; the others are those of revision A below.
        and C, top level, in partition 5)
      - The count has two bits and only its value 2 is read, as the third failure. From 0, the mutant counts 3, then
        (3 + 1) mod 4 with bit 1 inverted, which is 2, so the third failure still finds 2. A failure that ends SYNC
-       loads 2 in place of 0, but in HUNT and PRESYNC the count is not read, and SYNC is entered only through a
-       passing header, which loads 0. So no input sequence tells the mutant from the design. This is an argument,
-       not a tool's proof: the sign-off command's proof did not decide within its time at the top level.
+       loads 2 in place of 0, but the count is read only in SYNC and by the candidate tracker for a SYNC candidate,
+       and both follow a passing header, which loads 0. The sign-off command's proof did not decide within its time
+       at the top level. ``make mutant-proof`` proves the delineator's outputs equal with and without the mutant,
+       from zeros and one reset, by ABC's PDR on a miter (``tests/formal/delineator_miter.sv``), in under
+       3 minutes. ``make mutant-proof-bad`` inverts bit 0 in its place, and the proof must fail.
 
 Mutants
 -------

@@ -62,7 +62,7 @@ The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so 
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (its verdict SIGNOFF PASS is the only sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 with pytest, and Rumur for the Murphi models. The sign-off command is the project's sign-off and is used as installed. The project's own scripts cover only what it does not measure: the scan shift and the scan-input proof, the four-state simulation, the clock report, flat timing, starting utilization, the SLVT share and the IR drop of both levels added per rail.
+The project needs the installed sign-off command `signoff` (its verdict SIGNOFF PASS is the only sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, SymbiYosys (`sby`) with ABC, Verilator, Icarus Verilog, Python 3 with pytest, and Rumur for the Murphi models. The sign-off command is the project's sign-off and is used as installed. The project's own scripts cover only what it does not measure: the scan shift and the scan-input proof, the four-state simulation, the clock report, flat timing, starting utilization, the SLVT share, the IR drop of both levels added per rail, the ECO size and `[frozen]` exception checks, and one mutant proof.
 
 ## Use
 
@@ -83,6 +83,7 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | `make eco1-part`, `make eco2-part` | ECO 1 on revision A's routed partition and ECO 2 on revision B's, to GDS in `build/eco_flow/<revision>/`, with the size check (doc/eco.rst) |
 | `make eco-size`, `make eco-size-bad`, `make eco-except-check`, `make eco-except-bad` | the cells each ECO added or moved, at most 300, and the `[frozen]` exceptions against the removed cells, each also on a bad input |
 | `make eco1-top`, `make eco2-top`, `make eco1-signoff`, `make eco2-signoff` | the revision's views and top, and the sign-off command on its partition and top |
+| `make mutant-proof`, `make mutant-proof-bad` | the proof that the delineator mutant which survives revision B's top-level mutant run changes no output, and the same proof failing on a mutant that does (doc/verification.rst) |
 | `make model` | the Murphi models of the host port and the table pipeline (outside CI) |
 
 `.ci/run` installs what the checks need and runs `make ci`. Each flow stage is redone only when the content of its inputs changes.
