@@ -150,7 +150,7 @@ Hand-off views
      - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - the constraints of each mode
 
-The top's netlist instantiates ``osudm_part`` eight times, and the partition's netlist completes it. Each Liberty view is written in a session of its own with only that corner's libraries, from the functional constraints without their driving cells. ``clk_core`` is the only clock of the top's views. The AXI4-Lite, ``irq`` and band arcs of ``clk_ctrl`` registers are given from ``clk_core``, whose rising edges they share, so the chip's constraints must give those paths the two core cycles of the control clock, in the phase that ``ctrl_phase`` marks.
+The top's netlist instantiates ``osudm_part`` eight times, and the partition's netlist completes it. Each Liberty view is written in a session of its own with only that corner's libraries, from the functional constraints without their driving cells. Its timing groups are then put in a fixed order, because the writer lists a pin's arcs of the two clocks in either order from run to run, so that two builds of one layout give equal views. ``clk_core`` is the only clock of the top's views. The AXI4-Lite, ``irq`` and band arcs of ``clk_ctrl`` registers are given from ``clk_core``, whose rising edges they share, so the chip's constraints must give those paths the two core cycles of the control clock, in the phase that ``ctrl_phase`` marks.
 
 The memories are the kit's ``fakeram`` macros. The kit has no layout for them, so the GDS references them by name only, and their only timing view is typical, derated by 10% in sign-off. Timing through them, in the Liberty views too, is therefore an estimate until real SRAMs replace them.
 

@@ -116,7 +116,7 @@ eco2-top: eco2-views
 	$(call eco_top,C)
 
 # sign-off of each revision at both levels; the top's run reads the partition's report, so the partition
-# goes first. ECO_SIGNOFF_FLAGS adds --release and --record in the release run.
+# goes first. ECO_SIGNOFF_FLAGS gives --record in a run that writes the record, --release in the release run.
 ECO_SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CORES ?= $(ECO_THREADS)
 .PHONY: eco1-signoff eco2-signoff eco1-signoff-part eco1-signoff-top eco2-signoff-part eco2-signoff-top

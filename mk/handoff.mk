@@ -51,10 +51,11 @@ $(HANDOFF_PART)/osudm_part.lef $(HANDOFF_PART)/osudm_part.v $(HANDOFF_CORNERS:%=
 
 # timing views, a session for each corner
 $(HANDOFF_PART)/osudm_part_%.lib: $(HANDOFF_PART)/osudm_part_%.spef flow/scripts/handoff_timing.tcl \
-		constraints/osudm_part/func.sdc constraints/osudm_part/common.sdc
+		constraints/osudm_part/func.sdc constraints/osudm_part/common.sdc scripts/sort_liberty_arcs.py
 	$(call handoff_session,osudm_part,$(PART_FINAL_ODB),handoff_timing,timing_$*,HANDOFF_CORNER=$* \
 	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/osudm_part/func.sdc) || \
 	  { rm -f $@; exit 1; }
+	$(PYTHON) scripts/sort_liberty_arcs.py $@ || { rm -f $@; exit 1; }
 
 # constraints of each mode, with the port budgets' reference registers written out
 $(HANDOFF_PART)/osudm_part_%.sdc: $(HANDOFF_PART)/osudm_part_SS.spef flow/scripts/handoff_sdc.tcl \
@@ -91,10 +92,12 @@ $(HANDOFF_TOP)/osudm_top.lef $(HANDOFF_TOP)/osudm_top.v $(HANDOFF_CORNERS:%=$(HA
 	  { rm -f $(HANDOFF_TOP)/osudm_top.lef $(HANDOFF_TOP)/osudm_top.v $(HANDOFF_TOP)/osudm_top_*.spef; exit 1; }
 
 $(HANDOFF_TOP)/osudm_top_%.lib: $(HANDOFF_TOP)/osudm_top_%.spef $(PART_VIEWS)/osudm_part_%.lib \
-		flow/scripts/handoff_timing.tcl constraints/osudm_top/func.sdc constraints/osudm_top/common.sdc
+		flow/scripts/handoff_timing.tcl constraints/osudm_top/func.sdc constraints/osudm_top/common.sdc \
+		scripts/sort_liberty_arcs.py
 	$(call handoff_session,osudm_top,$(TOP_FINAL_ODB),handoff_timing,timing_$*,HANDOFF_CORNER=$* \
 	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/osudm_top/func.sdc) || \
 	  { rm -f $@; exit 1; }
+	$(PYTHON) scripts/sort_liberty_arcs.py $@ || { rm -f $@; exit 1; }
 
 $(HANDOFF_TOP)/osudm_top_%.sdc: $(HANDOFF_TOP)/osudm_top_SS.spef $(PART_VIEWS)/osudm_part_SS.lib $(PART_VIEWS)/osudm_part_FF.lib \
 		flow/scripts/handoff_sdc.tcl constraints/osudm_top/%.sdc constraints/osudm_top/common.sdc

@@ -15,11 +15,9 @@ want() {
   [[ " $levels " == *" $1 "* ]]
 }
 
-# --release applies the release bars (nothing open, no extra bench). Revision A's runs are compared with its
-# record in runs/signoff.csv; the revisions' runs write theirs (--record), one at a time, since each rewrites
-# that file
+# --release applies the release bars (nothing open, no extra bench) and compares every configuration's figures
+# with its record in runs/signoff.csv, which a run of its own writes (make eco1-signoff ECO_SIGNOFF_FLAGS=--record)
 signoff_flags=${SIGNOFF_FLAGS:---release}
-eco_signoff_flags=${ECO_SIGNOFF_FLAGS:---release --record}
 signoff_cores=${SIGNOFF_CORES:-4}
 
 log_dir=build/full_signoff
@@ -134,10 +132,9 @@ eco_revision() {
   step "$eco-views" make "$eco-views" || return
   after "$eco-top" final-top || return
   step "$eco-top" make "$eco-top" || return
-  step signoff-part-$eco flock "$log_dir/record.lock" \
-    make "$eco-signoff-part" ECO_SIGNOFF_FLAGS="$eco_signoff_flags" ECO_SIGNOFF_CORES="$signoff_cores"
-  step_after signoff-top-$eco "signoff-part-$eco" flock "$log_dir/record.lock" \
-    make "$eco-signoff-top" ECO_SIGNOFF_FLAGS="$eco_signoff_flags" ECO_SIGNOFF_CORES="$signoff_cores"
+  step signoff-part-$eco make "$eco-signoff-part" ECO_SIGNOFF_FLAGS="$signoff_flags" ECO_SIGNOFF_CORES="$signoff_cores"
+  step_after signoff-top-$eco "signoff-part-$eco" \
+    make "$eco-signoff-top" ECO_SIGNOFF_FLAGS="$signoff_flags" ECO_SIGNOFF_CORES="$signoff_cores"
   revision_checks "$rev" "$eco"
 }
 
