@@ -115,7 +115,8 @@ $(HANDOFF_TOP)/views.rpt: $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/osudm_top_%.lib) $(
 clean-handoff:
 	rm -rf $(HANDOFF_ROOT)
 
-# which views of revisions B and C differ from revision A's, file by file; a missing view fails
+# which views of revisions B and C differ from revision A's, file by file, a SPEF's date line left out; a missing
+# view fails
 HANDOFF_REVISIONS = B C
 .PHONY: handoff-diff
 handoff-diff:
@@ -125,7 +126,8 @@ handoff-diff:
 	    line="$$level/$$file:"; \
 	    for rev in $(HANDOFF_REVISIONS); do \
 	      if [ ! -f $(HANDOFF_ROOT)/$$rev/$$level/$$file ]; then line="$$line $$rev missing"; status=1; \
-	      elif cmp -s $(HANDOFF_ROOT)/A/$$level/$$file $(HANDOFF_ROOT)/$$rev/$$level/$$file; then line="$$line $$rev equal"; \
+	      elif cmp -s <(grep -a -v '^\*DATE ' $(HANDOFF_ROOT)/A/$$level/$$file) <(grep -a -v '^\*DATE ' $(HANDOFF_ROOT)/$$rev/$$level/$$file); then \
+	        line="$$line $$rev equal"; \
 	      else line="$$line $$rev differs"; fi; \
 	    done; \
 	    echo "$$line" >> $(HANDOFF_ROOT)/diff.rpt; \
@@ -133,3 +135,20 @@ handoff-diff:
 	done; \
 	[ -s $(HANDOFF_ROOT)/diff.rpt ] || { echo "handoff-diff: no views of revision A in $(HANDOFF_ROOT)/A"; status=1; }; \
 	cat $(HANDOFF_ROOT)/diff.rpt; exit $$status
+
+# revision B's views without its partition LEF, which the comparison must report as missing (status 1)
+HANDOFF_DIFF_BAD = build/handoff_diff_bad
+.PHONY: handoff-diff-bad
+handoff-diff-bad:
+	rm -rf $(HANDOFF_DIFF_BAD)
+	mkdir -p $(HANDOFF_DIFF_BAD)/B
+	ln -s $(abspath $(HANDOFF_ROOT))/A $(HANDOFF_DIFF_BAD)/A
+	cp -r $(HANDOFF_ROOT)/B/osudm_part $(HANDOFF_ROOT)/B/osudm_top $(HANDOFF_DIFF_BAD)/B/
+	rm $(HANDOFF_DIFF_BAD)/B/osudm_part/osudm_part.lef
+	@status=0; $(MAKE) --no-print-directory handoff-diff HANDOFF_ROOT=$(HANDOFF_DIFF_BAD) HANDOFF_REVISIONS=B \
+	    > $(HANDOFF_DIFF_BAD)/diff.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qx "osudm_part/osudm_part.lef: B missing" $(HANDOFF_DIFF_BAD)/diff.rpt; then \
+	    echo "handoff-diff-bad: the missing view fails the comparison as expected"; \
+	  else \
+	    echo "handoff-diff-bad: status $$status without the expected missing view"; exit 1; \
+	  fi

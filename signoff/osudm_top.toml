@@ -66,7 +66,7 @@ reason = "AXI4-Lite addresses are word aligned and the two low bits are ignored"
 name = "osudm_part"
 lef = "build/handoff/A/osudm_part/osudm_part.lef"
 gds = "build/handoff/A/osudm_part/osudm_part.gds"
-lib = { slow = "build/handoff/A/osudm_part/osudm_part_SS.lib", typical = "build/handoff/osudm_part/osudm_part_TT.lib", fast = "build/handoff/osudm_part/osudm_part_FF.lib" }
+lib = { slow = "build/handoff/A/osudm_part/osudm_part_SS.lib", typical = "build/handoff/A/osudm_part/osudm_part_TT.lib", fast = "build/handoff/A/osudm_part/osudm_part_FF.lib" }
 
 # the same budgets in shift mode, and scan and phase ports as shares of their clock
 [[timing.port]]
