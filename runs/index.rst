@@ -159,6 +159,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 2,800.5 um2 (B), 2,804.7 um2 (C) of cells; 241 and 101 cells added
+   * - `release_first <release_first.rst>`_
+     - make signoff of revisions A, B and C; stopped by faults of the release flow, each configuration passed after the fixes
+     - 0 ps (tops, latch borrowing), +18.6 ps (A partition)
+     - 0
+     - +11.0 ps (A top), +10.5 ps (B, C tops)
+     - 0
+     - 0
+     - 436.4 mW at TT (A)
    * - `function_checks <function_checks.rst>`_
      - RTL
      -

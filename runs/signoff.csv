@@ -74,3 +74,45 @@ osudm_top,setup_slack_ns,0
 osudm_top,synth_cells,2821
 osudm_top,timed_endpoints,11349
 osudm_top,wire_length_um,138459
+osudm_top_eco1,bench_cycles,12487
+osudm_top_eco1,bench_eco1_hunt_max_bytes,4783
+osudm_top_eco1,bench_eco1_hunt_max_bytes_from_failed_header,4976
+osudm_top_eco1,bench_eco1_hunt_max_checks,192
+osudm_top_eco1,bench_frame_bytes_per_cycle,23.872
+osudm_top_eco1,bench_hunt_max_bytes,4783
+osudm_top_eco1,bench_hunt_max_checks,192
+osudm_top_eco1,bench_max_latency_cycles,9
+osudm_top_eco1,cell_area_um2,1132.28
+osudm_top_eco1,core_area_um2,120118
+osudm_top_eco1,die_area_um2,120506
+osudm_top_eco1,excepted_endpoints,84
+osudm_top_eco1,exceptions,9
+osudm_top_eco1,hold_slack_ns,0.010507
+osudm_top_eco1,max_delays_ns,0.8888
+osudm_top_eco1,period_ns,0.8888
+osudm_top_eco1,power_mw,436.37
+osudm_top_eco1,setup_slack_ns,0
+osudm_top_eco1,synth_cells,2821
+osudm_top_eco1,timed_endpoints,11349
+osudm_top_eco1,wire_length_um,138459
+osudm_top_eco2,bench_cycles,12487
+osudm_top_eco2,bench_eco1_hunt_max_bytes,4783
+osudm_top_eco2,bench_eco1_hunt_max_bytes_from_failed_header,4976
+osudm_top_eco2,bench_eco1_hunt_max_checks,192
+osudm_top_eco2,bench_frame_bytes_per_cycle,23.872
+osudm_top_eco2,bench_hunt_max_bytes,4783
+osudm_top_eco2,bench_hunt_max_checks,192
+osudm_top_eco2,bench_max_latency_cycles,9
+osudm_top_eco2,cell_area_um2,1132.28
+osudm_top_eco2,core_area_um2,120118
+osudm_top_eco2,die_area_um2,120506
+osudm_top_eco2,excepted_endpoints,84
+osudm_top_eco2,exceptions,9
+osudm_top_eco2,hold_slack_ns,0.010507
+osudm_top_eco2,max_delays_ns,0.8888
+osudm_top_eco2,period_ns,0.8888
+osudm_top_eco2,power_mw,436.459
+osudm_top_eco2,setup_slack_ns,0
+osudm_top_eco2,synth_cells,2821
+osudm_top_eco2,timed_endpoints,11349
+osudm_top_eco2,wire_length_um,138459

@@ -16,11 +16,20 @@ The block has three revisions, each built by `make signoff` from a clean checkou
 | B | A's routed partition, by ECO 1 | three failed headers in a row (eight in A) end SYNC, and the hunt resumes at the failed header's byte plus 193 | `signoff/osudm_part_eco1.toml` | `signoff/osudm_top_eco1.toml` |
 | C | B's routed partition, by ECO 2 | a sequence number that jumps to zero on a connection's first frame after enabling is a restart, not an error | `signoff/osudm_part_eco2.toml` | `signoff/osudm_top_eco2.toml` |
 
-Release 1.0 is the commit at which one `make signoff` from a clean checkout passes at every level of every revision. That run has not yet been made for revisions B and C.
+**Release 1.0 is not made yet.** It is the commit at which one `make signoff` from a clean checkout passes at every level of every revision. The first such run (`runs/release_first.rst`, commit `78c2980`) rebuilt every layout as before and passed revision A's partition with `--release`, but stopped on three faults of the release flow, which are fixed: the revisions' runs asked for `--release` and `--record` together, which the sign-off command refuses; `signoff/osudm_top.toml` still named two of the partition's old view paths; and the partition's Liberty views listed two arcs in either order from run to run, which changed the top's clock tree. The next `make signoff` is the release candidate.
 
-Revision A's layout is the one that `make signoff` gave at commit `ec485d7` (run `top_fourth_route`), and the flow of revision A has not changed since, so it rebuilds that layout exactly. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` is empty.
+Each configuration has passed the sign-off command, though not yet in one run. The partitions did so on the layouts that the next run rebuilds byte for byte, and the tops on earlier builds of revision A's top:
 
-The targets below are those of revision A. The ECOs' own figures follow them.
+| Configuration | Verdict | Run |
+|---|---|---|
+| `osudm_part` (A) | SIGNOFF PASS with `--release`, figures compared with the record | release_first |
+| `osudm_top` (A) | SIGNOFF PASS with `--release`, 30 checks, figures compared with the record | after release_first, on its layout |
+| `osudm_part_eco1` (B), `osudm_part_eco2` (C) | SIGNOFF PASS, 29 checks, with `--record` | eco_first |
+| `osudm_top_eco1` (B), `osudm_top_eco2` (C) | SIGNOFF PASS, 29 checks, with `--record` | after release_first, on the eco_first partitions in top_fourth_route's top |
+
+Revision A's partition rebuilds byte for byte the layout of run `top_fourth_route` (commit `ec485d7`), on which the ECOs are made, and revisions B and C rebuild byte for byte. Revision A's top rebuilds with another clock tree than top_fourth_route's, for the reason above. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` is empty.
+
+The targets below are those of revision A, from top_fourth_route. The revisions' own figures follow them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,6 +66,25 @@ The targets below are those of revision A. The ECOs' own figures follow them.
 | SLVT share, whole block | at most 35% | 0.09% | `make slvt-top`, top_fourth_route |
 | flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing) and +36.0 ps top to partition, hold +7.3 ps at FF within a partition and +24.1 ps partition to top | `make flat-timing`, top_fourth_route |
 | power at TT | | 436.4 mW | top_fourth_route |
+
+Revisions B and C against their own targets:
+
+| Target | Specification | Revision B | Revision C | Run |
+|---|---|---|---|---|
+| cells added or moved by the ECO | at most 300 | 241 added, 0 moved (265 removed) | 101 added, 0 moved (52 removed) | `make eco-size`, eco_first, release_first |
+| both ECOs against revision A | reported | | 342 added, 0 moved | `make eco-size`, release_first |
+| equivalence to the changed RTL | proved | `equiv` PASS | `equiv` PASS | eco_first |
+| flops added, removed | new flops on existing leaves and chains | none added; 6 removed, all from chain 7 | none | eco_first |
+| position loop setup at SS | at least 89 ps | +263.2 ps | +263.3 ps | `make paths-part`, eco_first |
+| partition setup at SS, hold at FF | 0 or better | +18.9 ps, +7.3 ps | +18.8 ps, +7.3 ps | eco_first |
+| top setup at SS, hold at FF | 0 or better | 0 ps (latch borrowing, as in A), +10.5 ps | 0 ps, +10.5 ps | release_first, runs after the fixes |
+| partition tree, insertion and skew at SS | 595 ps, 100 ps | 191.8 ps, 26.8 ps | 191.8 ps, 26.8 ps | `make clock-part`, eco_first |
+| block `clk_core` insertion and skew at SS | 595 ps, 100 ps | 574.5 ps, 75.6 ps | 574.5 ps, 75.6 ps | `make clock-top`, release_first, runs after the fixes |
+| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing), +35.6 ps top to partition, +98.6 ps within a partition; hold +7.3 ps within a partition, +24.1 ps partition to top | setup 0 ps, +35.7 ps, +48.5 ps; hold +7.3 ps, +24.1 ps | `make flat-timing`, release_first, runs after the fixes |
+| IR drop of both levels, VDD | at most 3% | 0.631% + 0.672% = 1.303% | 0.631% + 0.672% = 1.304% | `make ir-sum`, release_first, runs after the fixes |
+| scan chains, partition and block | every scan flop | 2,889 of 2,889, 24,029 of 24,029 | the same | `make scan-part`, `make scan-top`, release_first |
+| mutants caught, partition and top | 26 of 30, and 14 of 20 in control | 28 and 29 of 30, 20 of 20 | 29 and 29 of 30, 20 of 20 | signoff `mutants`, eco_first (partition), release_first, runs after the fixes (top) |
+| power at TT, top | | 436.4 mW | 436.5 mW | release_first, runs after the fixes |
 
 The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so every figure that rests on them is an estimate.
 
