@@ -88,6 +88,13 @@ The top
 
 The partition's outline, pins and blockages are frozen by the ECO, so the top keeps its routed database. ``make eco1-top`` writes the changed partition's views into ``build/handoff/B/osudm_part``, runs the top's final stage again on a copy of the top's routed database with those views (fill and the GDS merge), and writes the top's views into ``build/handoff/B/osudm_top``. ``signoff/osudm_top_eco1.toml`` judges that top, with the partition's views of the revision and the partition's own sign-off run of revision B for the ``levels`` check. Revision C is the same with ``eco2``.
 
+The final stage writes revision A's top database again byte for byte, and only the GDS takes the new partition. The top configurations therefore have no ``[frozen]`` table, since the sign-off command does not compare a layout with itself.
+
+Records
+-------
+
+A release compares each configuration's figures with its row in ``runs/signoff.csv``, and refuses to write the record in the same run. After a change that moves a revision's figures, ``make eco1-signoff ECO_SIGNOFF_FLAGS=--record`` (and ``eco2``) writes the rows, which are committed before the release run. Two such runs write the file, so they run one after the other.
+
 Targets
 -------
 
@@ -112,6 +119,6 @@ Targets
    * - ``make eco1-top``, ``make eco2-top``
      - The partition's views of the revision, the top's final stage and the top's views.
    * - ``make eco1-signoff``, ``make eco2-signoff``
-     - The sign-off command on the revision's partition and then its top (``ECO_SIGNOFF_FLAGS`` adds ``--release`` and ``--record``).
+     - The sign-off command on the revision's partition and then its top (``ECO_SIGNOFF_FLAGS`` adds ``--record`` in a run that writes the record, ``--release`` in the release run).
 
 ``ECO1_START_ODB``, ``ECO2_START_ODB`` and ``ECO_THREADS`` select the start databases and the thread count.

@@ -97,7 +97,7 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the model's tests, the four-state runs (and the runs that must fail), the testbench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with the floorplan check, `signoff run --early` on the placed partition and the top's netlist, and the ECO benches (`make eco-bench`) |
-| `make signoff` | revisions A, B and C from a clean checkout to GDS at both levels, the sign-off command on each of the six configurations with `--release` (the revisions' with `--record`), and every own check of each revision, in three lanes side by side; hours, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=top` judges one level again |
+| `make signoff` | revisions A, B and C from a clean checkout to GDS at both levels, the sign-off command on each of the six configurations with `--release`, which compares every figure with its record in `runs/signoff.csv`, and every own check of each revision, in three lanes side by side; hours, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=top` judges one level again |
 | `make final-part` | the partition through placement, clock trees, routing and the final database and GDS in `build/osudm_part/` |
 | `make handoff` | the hand-off views of every revision and level in `build/handoff/<revision>/<level>/`, and `make handoff-diff` to compare them (doc/integration.rst) |
 | `make final-top` | the top from its netlist to GDS, with the partition from its views |
