@@ -196,7 +196,7 @@ The two ECOs were reviewed in the same way before their patches were written, fr
    * - E17
      - The ECO 2 change lies on the partition's slowest register paths in the trial placement, from the state macro output to the write-back flop of ``seq_error`` (119.4 ps of slack) and to the sequence flags (143.8 ps), while the plan reserves slack for ECO 1's loop alone (runs/part_trial_place.rst). The zero test of *r* comes from a register, so the change adds one gate at the end of the compare on both paths.
      - minor
-     - Timed on revision C's sign-off parasitics: the state macro read to the ``spare`` write-back flop has 82.4 ps at SS (115.0 ps in revision A) and to ``decision_error[0]`` 95.6 ps (143.7 ps). The partition's worst setup stays +18.8 ps, at a scan input (runs/eco_first.rst).
+     - Timed on revision C's sign-off parasitics. The path from the sequence check's bank select register ``data_bank`` to the ``spare`` write-back flop now has 48.5 ps at SS, where revision A's worst register path had 100.2 ps and this one was not among its five worst. The state macro read to that flop has 82.4 ps (115.0 ps in revision A) and to ``decision_error[0]`` 95.6 ps (143.7 ps). The partition's worst setup stays +18.8 ps, at a scan input (runs/eco_first.rst).
      - setup at SS in the ECO 2 sign-off. No test before the patch
 
 The changes of E1, E2, E6, E13, E14 and E15 were made to the interface specification and the model before the RTL patches were written, and the plan took the decision of E9. E8 falls to the testbench patches of the ECOs, and E17 to the timing of the ECO 2 partition. The ECO tests named above are written with those patches, and the model tests are in place.

@@ -98,9 +98,10 @@ Timing
      - 0.631%
      - 0.631%
 
-ECO 2 lies on the state macro's read paths. The read to the ``spare`` write-back flop ``u_state_ram1/write_data_q[32]``
-has 82.4 ps at SS in revision C, against 115.0 ps in revision A, and the read to ``decision_error[0]`` 95.6 ps against
-143.7 ps (``make paths-part``).
+ECO 2 lies on the paths into the ``spare`` write-back flop ``u_state_ram1/write_data_q[32]``. From the sequence
+check's bank select register ``data_bank`` it has 48.5 ps at SS in revision C, now the worst register path of the
+partition (revision A's was 100.2 ps, in the realigner). The state macro read to that flop has 82.4 ps, against
+115.0 ps in revision A, and the read to ``decision_error[0]`` 95.6 ps against 143.7 ps (``make paths-part``).
 
 The position loop's worst path is now ``header_wait[8]`` to ``candidate_address[5]``, since the reload adds one
 to the failed header's address. ``make paths-part`` and ``make clock-part`` ran on each revision's sign-off
