@@ -152,3 +152,18 @@ handoff-diff-bad:
 	  else \
 	    echo "handoff-diff-bad: status $$status without the expected missing view"; exit 1; \
 	  fi
+
+# how far each Liberty arc and the area of revisions B and C move against revision A's view, per level and
+# corner (a report, which judges nothing; it stops on a view that it cannot read)
+.PHONY: handoff-arcs
+handoff-arcs:
+	@mkdir -p $(HANDOFF_ROOT); : > $(HANDOFF_ROOT)/arcs.rpt; \
+	for level in osudm_part osudm_top; do \
+	  for rev in $(HANDOFF_REVISIONS); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      $(PYTHON) scripts/liberty_arcs_diff.py $(HANDOFF_ROOT)/A/$$level/$${level}_$$corner.lib \
+	        $(HANDOFF_ROOT)/$$rev/$$level/$${level}_$$corner.lib >> $(HANDOFF_ROOT)/arcs.rpt || exit 1; \
+	    done; \
+	  done; \
+	done; \
+	cat $(HANDOFF_ROOT)/arcs.rpt
