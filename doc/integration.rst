@@ -186,7 +186,7 @@ At the ports and registers:
 
 Which views belong together: the top's views of a revision are made with the partition's views of the same revision. The top's GDS merges that revision's partition, its Liberty views time through that revision's partition, and its netlist is completed by ``build/handoff/<revision>/osudm_part/osudm_part.v``. Views of different revisions must not be mixed.
 
-``make handoff-diff`` compares every view of revisions B and C with revision A's, file by file (``build/handoff/diff.rpt``), and ``make handoff-diff-bad`` shows it failing on a missing view. The comparison and the figures below are from the first release run (``runs/release_first.rst``). What a swap of revisions means at the chip:
+``make handoff-diff`` compares every view of revisions B and C with revision A's, file by file (``build/handoff/diff.rpt``), and ``make handoff-diff-bad`` shows it failing on a missing view. ``make handoff-arcs`` reports how far each Liberty arc and the area move against revision A's view (``build/handoff/arcs.rpt``). The comparison and the figures below are from the release run ``release_1_0`` (``runs/release_1_0.rst``); the first release run gave the same. What a swap of revisions means at the chip:
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,7 @@ Which views belong together: the top's views of a revision are made with the par
      - differs inside the partitions only
      - the chip's DRC and LVS with the merged GDS
    * - partition Liberty
-     - differs: ``rst_core_n``'s setup and hold arcs move by up to 24.3 ps in revision B, since ECO 1 rebuilds registers that it resets, and other arcs by at most 0.5 ps
+     - differs: ``rst_core_n``'s setup and hold arcs move by up to 24.3 ps at SS in revision B (24.4 ps in C, 6.5 ps at FF), since ECO 1 rebuilds registers that it resets, and other arcs by at most 0.5 ps
      - hierarchical timing of the top with the new views
    * - top Liberty
      - differs: arcs move by at most 0.42 ps, and the area falls by 50.5 um2 (B) or 17.3 um2 (C)

@@ -167,6 +167,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 436.4 mW at TT (A)
+   * - `release_1_0 <release_1_0.rst>`_
+     - make signoff of revisions A, B and C at 3b745af, every step passed: release 1.0
+     - 0 ps (tops, latch borrowing), +18.6 ps (A partition)
+     - 0
+     - +10.7 ps (tops), +7.3 ps (partitions)
+     - 0
+     - 0
+     - 436.45 mW at TT (A)
    * - `function_checks <function_checks.rst>`_
      - RTL
      -

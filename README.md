@@ -16,75 +16,82 @@ The block has three revisions, each built by `make signoff` from a clean checkou
 | B | A's routed partition, by ECO 1 | three failed headers in a row (eight in A) end SYNC, and the hunt resumes at the failed header's byte plus 193 | `signoff/osudm_part_eco1.toml` | `signoff/osudm_top_eco1.toml` |
 | C | B's routed partition, by ECO 2 | a sequence number that jumps to zero on a connection's first frame after enabling is a restart, not an error | `signoff/osudm_part_eco2.toml` | `signoff/osudm_top_eco2.toml` |
 
-**Release 1.0 is not made yet.** It is the commit at which one `make signoff` from a clean checkout passes at every level of every revision. The first such run (`runs/release_first.rst`, commit `78c2980`) rebuilt every layout as before and passed revision A's partition with `--release`, but stopped on three faults of the release flow, which are fixed: the revisions' runs asked for `--release` and `--record` together, which the sign-off command refuses; `signoff/osudm_top.toml` still named two of the partition's old view paths; and the partition's Liberty views listed two arcs in either order from run to run, which changed the top's clock tree. The next `make signoff` is the release candidate.
+**Release 1.0 is commit `3b745af`.** At that commit one `make signoff` from a clean checkout (run `release_1_0`, `runs/release_1_0.rst`, 4 h 17 min) built revisions A, B and C at both levels, gave SIGNOFF PASS with `--release` on all six configurations, each comparing its figures with its record in `runs/signoff.csv`, and passed every own check of every revision. Later commits change the README, `doc/` and `runs/`, and add `make handoff-arcs`, a report on the hand-off views that changes no layout, view or check of `make signoff`. The git tag `release-1.0` marks the commit.
 
-Each configuration has passed the sign-off command, though not yet in one run. The partitions did so on the layouts that the next run rebuilds byte for byte, and the tops on earlier builds of revision A's top:
+| Configuration | Verdict in release_1_0 |
+|---|---|
+| `osudm_part` (A) | SIGNOFF PASS, 29 passed, with `--release` |
+| `osudm_top` (A) | SIGNOFF PASS, 30 passed, with `--release` |
+| `osudm_part_eco1` (B), `osudm_part_eco2` (C) | SIGNOFF PASS, 30 passed each, with `--release` |
+| `osudm_top_eco1` (B), `osudm_top_eco2` (C) | SIGNOFF PASS, 30 passed each, with `--release` |
 
-| Configuration | Verdict | Run |
-|---|---|---|
-| `osudm_part` (A) | SIGNOFF PASS with `--release`, figures compared with the record | release_first |
-| `osudm_top` (A) | SIGNOFF PASS with `--release`, 30 checks, figures compared with the record | after release_first, on its layout |
-| `osudm_part_eco1` (B), `osudm_part_eco2` (C) | SIGNOFF PASS, 29 checks, with `--record` | eco_first |
-| `osudm_top_eco1` (B), `osudm_top_eco2` (C) | SIGNOFF PASS, 29 checks, with `--record` | after release_first, on the eco_first partitions in top_fourth_route's top |
+Revision A's partition is byte for byte the layout of run `top_fourth_route` (commit `ec485d7`), on which the ECOs are made, and revisions B and C are byte for byte those of run `eco_first`. Revision A's top has a new clock tree since top_fourth_route, because the partition's Liberty views now list their timing groups in a fixed order (`runs/release_first.rst`); the figures that moved are listed in `runs/release_1_0.rst`; the largest change is flat hold from a partition to the top, +24.1 ps before and +21.9 ps now. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` is empty.
 
-Revision A's partition rebuilds byte for byte the layout of run `top_fourth_route` (commit `ec485d7`), on which the ECOs are made, and revisions B and C rebuild byte for byte. Revision A's top rebuilds with another clock tree than top_fourth_route's, for the reason above. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` is empty.
+Open, and not signed off by the runs above:
 
-The targets below are those of revision A, from top_fourth_route. The revisions' own figures follow them.
+- The 300-cell limit of an ECO is checked per ECO (241 and 101 cells added or moved). Read for both ECOs together against revision A, revision C adds 342 and misses it; `make eco-size` reports that figure, and the reading awaits the customer's answer.
+- The ECO patches are larger than the requirements' estimates (224 cells against about 50 gates, 101 against about 40), because the ECO stage rebuilds each changed register's whole next-state cone from the new synthesis (doc/eco.rst).
+- Every timing figure that involves the SRAMs rests on the macros' only view, which is typical (see below).
+
+The targets below are those of revision A. Figures from run `release_1_0` (commit `3b745af`) are of the release; those from `top_fourth_route` (commit `ec485d7`) were not measured again there, and the partition's layout is the same in both. The revisions' own figures follow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput, lowest partition | at least 23.8 bytes a cycle | 23.872 | bench `workload`, top_fourth_route |
-| latency, worst frame | at most 13 cycles | 9 | bench `workload`, `latency`, top_fourth_route |
-| hunt, any of 192 positions | found within 4,800 stream bytes | 4,783 | bench `hunt`, top_fourth_route |
-| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 (top), 28 of 30 and 20 of 20 (partition) | signoff `mutants`, top_fourth_route |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `coverage`, top_fourth_route |
+| throughput, lowest partition | at least 23.8 bytes a cycle | 23.872 | bench `workload`, release_1_0 |
+| latency, worst frame | at most 13 cycles | 9 | bench `workload`, `latency`, release_1_0 |
+| hunt, any of 192 positions | found within 4,800 stream bytes | 4,783 | bench `hunt`, release_1_0 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 (top), 28 of 30 and 20 of 20 (partition) | signoff `mutants`, release_1_0 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `coverage`, release_1_0 |
 | partition cells | 26,000 estimated, 19,500 planned after the first synthesis, at most 39,000 | 19,458 at the first synthesis, 17,696 logic cells signed off | runs/synthesis.rst, top_fourth_route |
 | top cells of its own | 12,000 estimated, 2,850 planned after the first synthesis, at most 5,700 | 2,817 at the first synthesis, 2,670 logic cells signed off | runs/synthesis.rst, top_fourth_route |
-| die area, partition | at most 11,472 um2 | 11,471.5 um2 (75.6 x 151.74 um) | top_fourth_route |
-| die area, top | at most 120,506 um2 | 120,505.7 um2 (717.552 x 167.94 um) | top_fourth_route |
-| partition starting utilization | 46% | 46.16% | `make util-part`, top_fourth_route |
-| partition setup at SS, routed | 0 or better | +18.6 ps | top_fourth_route |
-| partition hold at FF, routed | 0 or better | +7.3 ps | top_fourth_route |
-| partition slew | at most 320 ps | 237.3 ps at SS, 221.4 ps at FF | `make slew-part`, top_fourth_route |
-| position loop setup at SS | at least 89 ps | +281.3 ps | `make paths-part`, top_fourth_route |
-| partition DRC, LVS (traced) | none beyond a stock block's | 0, 0 | top_fourth_route |
-| partition IR drop, static | 2% of the 3% per rail | 0.631% | top_fourth_route |
-| SLVT share, partition | at most 35% | 0.04% | `make slvt-part`, top_fourth_route |
-| partition tree, insertion and skew at SS | 595 ps, 100 ps | 191.4 ps, 26.4 ps | `make clock-part`, top_fourth_route |
-| partition control against core tree | within 20 ps | -1.4 ps at SS, -5.5 ps at FF | `make clock-part`, top_fourth_route |
-| scan chains, partition | 8 chains, every scan flop | 8 chains, 2,895 of 2,895 | `make scan-part`, top_fourth_route |
-| block insertion delay, `clk_core` at SS | at most 595 ps | 574.1 ps | `make clock-top`, top_fourth_route |
-| block skew, `clk_core` at SS | at most 100 ps | 75.2 ps | `make clock-top`, top_fourth_route |
-| block insertion delay, `clk_ctrl` at SS | at most 714 ps | 549.4 ps | `make clock-top`, top_fourth_route |
-| block skew, `clk_ctrl` at SS | at most 100 ps | 42.1 ps | `make clock-top`, top_fourth_route |
-| trunks at each partition (design review R10) | within 10 ps | -4.5 to -0.2 ps at SS, -3.8 to -0.7 ps at FF | `make clock-top`, top_fourth_route |
-| top registers against partition registers (R7) | one mean arrival | within 5.1 ps | `make clock-top`, top_fourth_route |
-| top setup at SS, hold at FF | 0 or better | 0 ps (latch borrowing into the lockup latches; +121.2 ps register to register), +10.5 ps | top_fourth_route |
-| top IR drop, static | 1% of the 3% per rail | 0.672% | top_fourth_route |
-| IR drop of both levels, VDD | at most 3% | 0.631% + 0.672% = 1.304% | `make ir-sum`, top_fourth_route |
-| scan chains, whole block | 8 chains, every scan flop | 8 chains, 24,077 of 24,077 | `make scan-top`, top_fourth_route |
-| SLVT share, whole block | at most 35% | 0.09% | `make slvt-top`, top_fourth_route |
-| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing) and +36.0 ps top to partition, hold +7.3 ps at FF within a partition and +24.1 ps partition to top | `make flat-timing`, top_fourth_route |
-| power at TT | | 436.4 mW | top_fourth_route |
+| die area, partition | at most 11,472 um2 | 11,471.5 um2 (75.6 x 151.74 um) | release_1_0 |
+| die area, top | at most 120,506 um2 | 120,505.7 um2 (717.552 x 167.94 um) | release_1_0 |
+| partition starting utilization | 46% | 46.16% | `make util-part`, release_1_0 |
+| partition setup at SS, routed | 0 or better | +18.6 ps | release_1_0 |
+| partition hold at FF, routed | 0 or better | +7.3 ps | release_1_0 |
+| partition slew | at most 320 ps | 237.3 ps at SS, 221.4 ps at FF | `make slew-part`, release_1_0 |
+| position loop setup at SS | at least 89 ps | +281.3 ps | `make paths-part`, release_1_0 |
+| partition DRC, LVS (traced) | none beyond a stock block's | 0, 0 | release_1_0 |
+| partition IR drop, static | 2% of the 3% per rail | 0.631% | release_1_0 |
+| SLVT share, partition | at most 35% | 0.04% | `make slvt-part`, release_1_0 |
+| partition tree, insertion and skew at SS | 595 ps, 100 ps | 191.4 ps, 26.4 ps | `make clock-part`, release_1_0 |
+| partition control against core tree | within 20 ps | -1.4 ps at SS, -5.5 ps at FF | `make clock-part`, release_1_0 |
+| scan chains, partition | 8 chains, every scan flop | 8 chains, 2,895 of 2,895 | `make scan-part`, release_1_0 |
+| block insertion delay, `clk_core` at SS | at most 595 ps | 574.5 ps | `make clock-top`, release_1_0 |
+| block skew, `clk_core` at SS | at most 100 ps | 76.1 ps | `make clock-top`, release_1_0 |
+| block insertion delay, `clk_ctrl` at SS | at most 714 ps | 549.5 ps | `make clock-top`, release_1_0 |
+| block skew, `clk_ctrl` at SS | at most 100 ps | 42.6 ps | `make clock-top`, release_1_0 |
+| trunks at each partition (design review R10) | within 10 ps | -5.3 to +0.9 ps at SS, -4.4 to +0.2 ps at FF | `make clock-top`, release_1_0 |
+| top registers against partition registers (R7) | one mean arrival | within 6.6 ps (`clk_core` -5.4 ps at SS, -6.6 ps at FF) | `make clock-top`, release_1_0 |
+| top setup at SS, hold at FF | 0 or better | 0 ps (latch borrowing into the lockup latches), +10.7 ps | release_1_0 |
+| top IR drop, static | 1% of the 3% per rail | 0.672% | release_1_0 |
+| IR drop of both levels, VDD | at most 3% | 0.631% + 0.672% = 1.304% | `make ir-sum`, release_1_0 |
+| scan chains, whole block | 8 chains, every scan flop | 8 chains, 24,077 of 24,077 | `make scan-top`, release_1_0 |
+| SLVT share, whole block | at most 35% | 0.09% | `make slvt-top`, release_1_0 |
+| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing) and +35.7 ps top to partition, hold +7.3 ps at FF within a partition and +21.9 ps partition to top | `make flat-timing`, release_1_0 |
+| power at TT | | 436.45 mW | release_1_0 |
 
-Revisions B and C against their own targets:
+Revisions B and C against their own targets, from run `release_1_0` (commit `3b745af`), whose ECO layouts are byte for byte those of `eco_first`:
 
 | Target | Specification | Revision B | Revision C | Run |
 |---|---|---|---|---|
-| cells added or moved by the ECO | at most 300 | 241 added, 0 moved (265 removed) | 101 added, 0 moved (52 removed) | `make eco-size`, eco_first, release_first |
-| both ECOs against revision A | reported | | 342 added, 0 moved | `make eco-size`, release_first |
-| equivalence to the changed RTL | proved | `equiv` PASS | `equiv` PASS | eco_first |
+| cells added or moved by the ECO | at most 300 | 241 added, 0 moved (265 removed) | 101 added, 0 moved (52 removed) | `make eco-size`, release_1_0 |
+| both ECOs against revision A | reported | | 342 added, 0 moved (317 removed) | `make eco-size`, release_1_0 |
+| equivalence to the changed RTL | proved | `equiv` PASS | `equiv` PASS | release_1_0 |
+| base kept (ports, pins, outline, placement, tree) | `frozen` | PASS, 265 listed removals, 6 of them flops | PASS, 52 listed removals | release_1_0 |
 | flops added, removed | new flops on existing leaves and chains | none added; 6 removed, all from chain 7 | none | eco_first |
-| position loop setup at SS | at least 89 ps | +263.2 ps | +263.3 ps | `make paths-part`, eco_first |
-| partition setup at SS, hold at FF | 0 or better | +18.9 ps, +7.3 ps | +18.8 ps, +7.3 ps | eco_first |
-| top setup at SS, hold at FF | 0 or better | 0 ps (latch borrowing, as in A), +10.5 ps | 0 ps, +10.5 ps | release_first, runs after the fixes |
-| partition tree, insertion and skew at SS | 595 ps, 100 ps | 191.8 ps, 26.8 ps | 191.8 ps, 26.8 ps | `make clock-part`, eco_first |
-| block `clk_core` insertion and skew at SS | 595 ps, 100 ps | 574.5 ps, 75.6 ps | 574.5 ps, 75.6 ps | `make clock-top`, release_first, runs after the fixes |
-| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing), +35.6 ps top to partition, +98.6 ps within a partition; hold +7.3 ps within a partition, +24.1 ps partition to top | setup 0 ps, +35.7 ps, +48.5 ps; hold +7.3 ps, +24.1 ps | `make flat-timing`, release_first, runs after the fixes |
-| IR drop of both levels, VDD | at most 3% | 0.631% + 0.672% = 1.303% | 0.631% + 0.672% = 1.304% | `make ir-sum`, release_first, runs after the fixes |
-| scan chains, partition and block | every scan flop | 2,889 of 2,889, 24,029 of 24,029 | the same | `make scan-part`, `make scan-top`, release_first |
-| mutants caught, partition and top | 26 of 30, and 14 of 20 in control | 28 and 29 of 30, 20 of 20 | 29 and 29 of 30, 20 of 20 | signoff `mutants`, eco_first (partition), release_first, runs after the fixes (top) |
-| power at TT, top | | 436.4 mW | 436.5 mW | release_first, runs after the fixes |
+| position loop setup at SS | at least 89 ps | +263.2 ps | +263.3 ps | `make paths-part`, release_1_0 |
+| partition setup at SS, hold at FF | 0 or better | +18.9 ps, +7.3 ps | +18.8 ps, +7.3 ps | release_1_0 |
+| worst partition register path at SS | 0 or better | +98.5 ps | +48.5 ps (`data_bank` to the `spare` write-back flop) | `make paths-part`, release_1_0 |
+| top setup at SS, hold at FF | 0 or better | 0 ps (latch borrowing, as in A), +10.7 ps | 0 ps, +10.7 ps | release_1_0 |
+| partition tree, insertion and skew at SS | 595 ps, 100 ps | 191.8 ps, 26.8 ps | 191.8 ps, 26.8 ps | `make clock-part`, release_1_0 |
+| block `clk_core` insertion and skew at SS | 595 ps, 100 ps | 574.9 ps, 76.5 ps | 574.9 ps, 76.5 ps | `make clock-top`, release_1_0 |
+| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing), +35.2 ps top to partition, +98.6 ps within a partition; hold +7.3 ps within a partition, +21.9 ps partition to top | setup 0 ps, +35.5 ps, +48.5 ps; hold +7.3 ps, +21.9 ps | `make flat-timing`, release_1_0 |
+| IR drop of both levels, VDD | at most 3% | 0.631% + 0.672% = 1.303% | 0.631% + 0.672% = 1.304% | `make ir-sum`, release_1_0 |
+| scan chains, partition and block | every scan flop | 2,889 of 2,889, 24,029 of 24,029 | the same | `make scan-part`, `make scan-top`, release_1_0 |
+| SLVT share, partition | at most 35% | 0.04% | 0.04% | `make slvt-part`, release_1_0 |
+| mutants caught, partition and top | 26 of 30, and 14 of 20 in control | 28 and 29 of 30, 20 of 20 | 29 and 29 of 30, 20 of 20 | signoff `mutants`, release_1_0 |
+| power at TT, partition and top | | 53.9 mW, 436.4 mW | 53.9 mW, 436.5 mW | release_1_0 |
 
 The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so every figure that rests on them is an estimate.
 
@@ -97,9 +104,9 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the model's tests, the four-state runs (and the runs that must fail), the testbench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with the floorplan check, `signoff run --early` on the placed partition and the top's netlist, and the ECO benches (`make eco-bench`) |
-| `make signoff` | revisions A, B and C from a clean checkout to GDS at both levels, the sign-off command on each of the six configurations with `--release`, which compares every figure with its record in `runs/signoff.csv`, and every own check of each revision, in three lanes side by side; hours, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=top` judges one level again |
+| `make signoff` | revisions A, B and C from a clean checkout to GDS at both levels, the sign-off command on each of the six configurations with `--release`, which compares every figure with its record in `runs/signoff.csv`, and every own check of each revision, in three lanes side by side; 4 h 17 min on 15 cores in release_1_0, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=top` judges one level again |
 | `make final-part` | the partition through placement, clock trees, routing and the final database and GDS in `build/osudm_part/` |
-| `make handoff` | the hand-off views of every revision and level in `build/handoff/<revision>/<level>/`, and `make handoff-diff` to compare them (doc/integration.rst) |
+| `make handoff` | the hand-off views of every revision and level in `build/handoff/<revision>/<level>/`, `make handoff-diff` to compare them file by file, and `make handoff-arcs` to report how far the Liberty arcs and areas of B and C move against A's (doc/integration.rst) |
 | `make final-top` | the top from its netlist to GDS, with the partition from its views |
 | `make scan-part`, `make scan-top` | the shift through every scan chain of a level's final netlist |
 | `make scan-inputs-part`, `make scan-inputs-top` | the proof that scan links carry no functional path while `scan_en` is low, on which the functional mode's setup false paths to them rest |
