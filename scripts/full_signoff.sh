@@ -89,6 +89,8 @@ part_checks() {
   step slvt-part make slvt-part
   step checks-bad make checks-bad
   step scan-inputs-bad make scan-inputs-bad
+  step checksums-bad make checksums-bad
+  step part-image make part-image
 }
 
 top_lane() {
@@ -169,6 +171,11 @@ wait
 # both levels
 step fourstate make fourstate
 step fourstate-netlist make fourstate-netlist
+
+# the checksum of every final database, for the run record (CHECKSUMS_REF compares them with another run's)
+if want part && want top && want eco; then
+  step checksums make checksums
+fi
 
 cat "$summary" >> "$log_dir/history.txt"
 if grep -q "^.\{23\}\(FAIL\|open\)" "$summary"; then

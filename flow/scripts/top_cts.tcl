@@ -325,7 +325,9 @@ repair_timing -setup
 # the paths between them took more hold buffers than the default allowance of a fifth of the instances
 repair_timing -hold -hold_margin 12 -max_buffer_percent 60
 detailed_placement
-optimize_mirroring
+# no optimize_mirroring here: after the edits of this session it mirrored 6,165 cells in one run and 6,169
+# in another from the same placement (release_1_0 and a second run at the same commit), which made the top's
+# layout differ between runs; every step before it gave the same database
 global_connect
 
 utl::teeStringBegin
