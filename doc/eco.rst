@@ -36,29 +36,45 @@ No stage builds a clock tree or runs global placement again.
 Finding the change
 ------------------
 
-Registers of the layout and of the new netlist are matched by name, with the suffix that synthesis gives a register's cell type (``$_SDFFE_PN0P_``) left out. Every net of both databases is then given a value under the same 8,192 random patterns at the leaves, which are the register outputs (by register name), the input ports and the macro outputs. Cells are evaluated from the Liberty functions, so buffers, sizes, delay cells and the scan multiplexers of the layout leave the values unchanged. Two nets of different value compute different functions of the leaves.
+Registers of the layout and of the new netlist are matched by name, with the suffix that synthesis gives a register's cell type (``$_SDFFE_PN0P_``) left out. Every net of both databases is then given a value under the same 8,192 random patterns at the leaves, which are the register outputs (by register name), the input ports and the macro outputs. Half the patterns are uniform, and the other half come in four blocks of 1,024 where a leaf is 1 with a probability of 1/16, 1/4, 3/4 and 15/16, so that a change behind a wide compare (a 16-bit sequence number of zero, in ECO 2) shows in many patterns. Cells are evaluated from the Liberty functions, so buffers, sizes, delay cells and the scan multiplexers of the layout leave the values unchanged. Two nets of different value compute different functions of the leaves.
 
 Equal values are only candidates. A difference that needs the 16-bit header check to pass shows in one pattern of 65,536, so it is seldom among the 8,192. Each claim of equality that the stage relies on is therefore proved: the two cones are written as one Verilog miter with the leaves as inputs, Yosys maps it to an and-inverter graph, and ABC (``&sat``, up to 2,000,000 conflicts for each output) proves each difference constant. An output that is not proved counts as a difference. Parity trees of different shape, such as the header check's syndrome in two syntheses, are beyond the solver, so a cone of exclusive-or, inverter and buffer cells down to the leaves is written as a sorted sum of its leaves, and two equal sums become one node.
 
 A register that has no name in the RTL is numbered by synthesis (``u_realigner/_9309_``), and another synthesis can give it another number. The registers that are left unmatched on both sides are therefore paired where their data inputs have the same value, the netlist's register takes the layout's name, and the values are computed again, up to four times.
 
-A register whose data input has a different value, or whose equality is not proved, has a changed next-state cone. A register that is only in the layout is removed, and one that is only in the netlist is added. A register that the layout keeps but whose cone reads a removed register is rebuilt as well, because synthesis can leave a register in a cone that does not depend on it. The macros' inputs and the output ports are proved unchanged, since they come from registers beside them, and the stage stops otherwise.
+A register whose data input has a different value, or whose equality is not proved, has a changed next-state cone. Where only the proof shows the change, Yosys's SAT solver (``sat -set difference 1``) finds leaf values for which the two data inputs differ, the first patterns take those values (one pattern for each such register), and every value is computed again, so that the rectification below sees the change. In ECO 2 the change of ``decision_error[0]`` needs a sequence number of zero, an unset spare bit, an upper-half stored number and an enabled check at once, and no random pattern showed it. A register that is only in the layout is removed, and one that is only in the netlist is added. A register that the layout keeps but whose cone reads a removed register is counted as changed as well, because synthesis can leave a register in a cone that does not depend on it; the rectification below decides what its input needs. The macros' inputs and the output ports are proved unchanged, since they come from registers beside them, and the stage stops otherwise.
+
+Rectification points
+--------------------
+
+The layout keeps every gate whose function of its own inputs still serves. A rectification point is a net of the routed start database that takes a new driver, so that every register input, macro input and output port downstream of it equals the new synthesis (``flow/scripts/eco_rectify.tcl``). Registers whose next state changes only through such a net keep their own gates.
+
+The points are chosen one at a time. Every net in the fan-in of the register inputs that still differ is a candidate, and so is the output of a removed register. For each candidate the stage forces the net to 0 and then to 1 under the 8,192 patterns, evaluates its fan-out to the outputs, and finds the patterns where the net must be 1, those where it must be 0, and those where either serves. Outputs that agree now must stay so; an output that still differs is mended by the candidate if one of the two values puts it right in every pattern without breaking another. A driver for that need is then sought, in this order of cost:
+
+1. a constant, where the need is all of one value;
+2. a net of the layout, as it is or behind a new inverter, from the fan-in of the differing outputs but never from the candidate's own fan-out;
+3. a net of the new synthesis, which the builder below puts into the layout at the cost of the gates that it has to copy;
+4. one gate on the candidate's old driver: an ``AND2`` or ``OR2`` with one such net, or an ``AO21`` or ``OA21`` with two.
+
+The offers are ranked by new cells for each output mended, ties going to the one that mends more. Patterns only propose, and a driver chosen on the patterns where the need is set may be wrong elsewhere, so the best offer is proved before it is taken: every output in its fan-out that is right now, and every output that it mends, is written with its counterpart in the new synthesis as one miter, the point's new driver in place, and ABC must prove each equal. An offer that fails is struck and the next is proved, up to eight a round. The point taken replaces the net's value, the nets in its fan-out are no longer offered to the builder, and the search runs again until every output agrees. Where no offer for a differing output is proved, or the proof still finds an output changed that no pattern shows, that register's next-state cone is rebuilt whole from the new synthesis, as the stage did before. A removed register whose output logic still reads, but whose value no output needs any more, gets a constant there.
+
+Once the patch is built, every output in the fan-out of a point is proved equal to the new synthesis again on the built layout, and the stage stops on any output that is not proved. The sign-off command's ``equiv`` check proves the whole partition against the new synthesis as well.
 
 Patching the layout
 -------------------
 
-The new cone of each changed register is built backwards from its data pin. A net of the netlist is taken from the layout where it can be, in this order:
+A net of the new synthesis that a point takes is built backwards from its driver. A net of the netlist is taken from the layout where it can be, in this order:
 
 1. a register output, port net or macro output by name;
-2. a layout net of the same value, the one whose driver is nearest the register, with delay cells last;
+2. a layout net of the same value, the one whose driver is nearest the load, with delay cells last;
 3. a layout net of the inverse value, behind one new inverter;
 4. a copy of the driving gate with its inputs mapped in the same way.
 
-A value with fewer than 64 ones or zeros is matched only together with the set of leaves that the net depends on, since such a value says little about the function. Every match and every constant that a plan uses is proved as above. A match that fails is struck out, and the cones are planned again until every match holds. Only then is the plan built into the layout.
+A value with fewer than 64 ones or zeros is matched only together with the set of leaves that the net depends on, since such a value says little about the function. Every match and every constant that the build uses is proved as above. A match that fails is struck out, and the nets are planned again until every match holds. Only then is the plan built into the layout. A layout net in the fan-out of a point carries a new function and is never matched.
 
 Port nets themselves are never used, so that every port keeps its buffer. The netlist's own buffers are not copied, and the repair round buffers where slew asks for it. Constants share one tie cell each. New cells are named ``eco1_cell_<n>`` or ``eco2_cell_<n>``, and new nets ``eco1_net_<n>`` or ``eco2_net_<n>``.
 
-The old data net of each changed register is then swept backwards. A cell none of whose outputs has a load is removed, up to the registers, macros, ports and clock nets. A removed register's cone is swept first, because it can read the register itself. The scan chain is joined across the register (its successor's scan input takes the register's scan input), and the register is deleted. An added register becomes a scan flop (``SDFH``, as in the scan swap) named as in the netlist. It is clocked from the clock leaf net of the nearest register on its clock, takes that register's scan enable net, and is linked into the chain behind that register. The stage writes ``scan_chains.txt`` again from the stitched chains, and ``make scan-part`` shifts through every chain of the final netlist.
+All new drivers are built first. Then the loads of each point move to its new net, apart from scan inputs, scan enables and lockup latches, which stay on the old one. The old net is swept backwards: a cell none of whose outputs has a load is removed, up to the registers, macros, ports and clock nets. A removed register's cone is swept first, because it can read the register itself. The scan chain is joined across the register (its successor's scan input takes the register's scan input), and the register is deleted. An added register becomes a scan flop (``SDFH``, as in the scan swap) named as in the netlist, and its whole next-state cone is built from the new synthesis. It is clocked from the clock leaf net of the nearest register on its clock, takes that register's scan enable net, and is linked into the chain behind that register. The stage writes ``scan_chains.txt`` again from the stitched chains, and ``make scan-part`` shifts through every chain of the final netlist.
 
 Placement
 ---------
@@ -77,11 +93,11 @@ Where a figure is missed, the repair round reads the route stage's parasitics an
 Checks
 ------
 
-``scripts/eco_size.py`` compares the final database of a revision with its start database by instance name and counts the cells added and moved (fill, decap and tap cells left out). Cells that are resized in place and cells removed are listed but not counted. Each ECO may add or move at most 300 cells. ``make eco-size`` also reports revision C against revision A, which is not held to a limit since each ECO has its own. ``make eco-size-bad`` shifts 301 start cells of revision B by one site in a copy, and the check must fail on it.
+``scripts/eco_size.py`` compares the final database of a revision with its start database by instance name and counts the cells added and moved (fill, decap and tap cells left out). Cells that are resized in place and cells removed are listed but not counted. The requirements allow at most 300 cells added or moved in a partition. ``make eco-size`` holds three figures to that: ECO 1 against revision A, ECO 2 against revision B, and revision C against revision A, the base placement that both steppings inherit. ``make eco-size-bad`` shifts 301 start cells of revision B by one site in a copy, and the check must fail on it.
 
 Each revision has its own sign-off configuration at both levels (``signoff/osudm_part_eco1.toml`` and the like). It includes the same locked limits as the base, with the same modes, macros, ports and allowances. The patched design files add the revision's directed ECO runs as one group each (``+test=eco1``, and for revision C also ``+test=eco2``, from ``eco/eco1_designs.patch`` and ``eco/eco2_designs.patch``), so the bench, gate-level, coverage and mutant checks run them, at a release too. The ``[frozen]`` table compares the final layout with the start database. Its exceptions are the cells that the ECO stage removed, by name: ``make eco-except`` writes them from the patch report (``5_3_eco_patch.rpt``) between the markers of the list, and ``make eco-except-check`` fails where the list and the report differ. ``make eco-except-bad`` leaves one removed cell out of a copy of the list, and the check must fail on it.
 
-Each ECO rebuilds the whole next-state cone of every changed register from the new synthesis, reusing a layout net wherever one of the same value is proved. ECO 1 changes the reload of the frame position loop, so its 40 changed registers take 224 new cells, against the estimate of about 50 gates, and ECO 2 takes 101 against about 40. A patch written by hand to the old gates would be smaller. Both stay within 300 cells each (``runs/eco_first.rst``).
+Release 1.0 rebuilt the whole next-state cone of every changed register (224 and 101 new cells, 342 for revision C against revision A, ``runs/eco_first.rst``). The patches at rectification points and their sizes are in ``runs/eco_second.rst``.
 
 The top
 -------

@@ -30,7 +30,7 @@ endef
 # the patch on the start database, the route of the touched nets, one repair round if timing asks for it,
 # then fill and GDS as in the base flow
 define eco_layout
-	$(call eco_stage,$(1),5_3_eco_patch,eco_patch,$(2) $(ECO_FLOW)/$(1)/1_2_netlist.hash flow/scripts/eco_match.tcl,odb,ECO_NAME=$(3) ECO_START_ODB=$(abspath $(2)) ECO_NETLIST_ODB=$(abspath $(ECO_FLOW)/$(1)/1_2_netlist.odb))
+	$(call eco_stage,$(1),5_3_eco_patch,eco_patch,$(2) $(ECO_FLOW)/$(1)/1_2_netlist.hash flow/scripts/eco_match.tcl flow/scripts/eco_rectify.tcl,odb,ECO_NAME=$(3) ECO_START_ODB=$(abspath $(2)) ECO_NETLIST_ODB=$(abspath $(ECO_FLOW)/$(1)/1_2_netlist.odb))
 	$(call eco_stage,$(1),5_4_eco_route,eco_route,$(ECO_FLOW)/$(1)/5_3_eco_patch.hash,odb,PREVIOUS_STAGE=5_3_eco_patch)
 	$(call eco_stage,$(1),5_5_eco_repair,eco_repair,$(ECO_FLOW)/$(1)/5_4_eco_route.hash,odb,PREVIOUS_STAGE=5_4_eco_route ECO_NAME=$(3))
 	$(call eco_stage,$(1),6_1_final,final,$(ECO_FLOW)/$(1)/5_5_eco_repair.hash,gds,PREVIOUS_STAGE=5_5_eco_repair)
@@ -51,11 +51,13 @@ eco2-part: eco-synth-C $(if $(filter $(ECO_FLOW)/B/6_1_final.odb,$(ECO2_START_OD
 	@test -f $(ECO2_START_ODB) || { echo "eco2-part: no $(ECO2_START_ODB), run make eco1-part first"; exit 1; }
 	$(call eco_layout,C,$(ECO2_START_ODB),eco2)
 	$(call eco_size_check,eco2,$(ECO2_START_ODB),$(ECO_FLOW)/C/6_1_final.odb,--limit $(ECO_SIZE_LIMIT))
+	$(call eco_size_check,eco1_eco2,$(ECO1_START_ODB),$(ECO_FLOW)/C/6_1_final.odb,--limit $(ECO_SIZE_LIMIT))
 
 eco-parts: eco1-part
 	$(MAKE) --no-print-directory eco2-part
 
-# cells added or moved by each ECO on its own start, and by both against revision A
+# cells added or moved by each ECO on its own start, and by both against revision A, the base placement that
+# both revisions inherit; each at most 300
 eco_size_check = openroad -exit -no_init -no_splash -threads 1 -python scripts/eco_size.py \
 	--name $(1) --start $(2) --eco $(3) $(4) --report $(ECO_FLOW)/size/$(1).txt
 
@@ -63,7 +65,7 @@ eco_size_check = openroad -exit -no_init -no_splash -threads 1 -python scripts/e
 eco-size:
 	$(call eco_size_check,eco1,$(ECO1_START_ODB),$(ECO_FLOW)/B/6_1_final.odb,--limit $(ECO_SIZE_LIMIT))
 	$(call eco_size_check,eco2,$(ECO2_START_ODB),$(ECO_FLOW)/C/6_1_final.odb,--limit $(ECO_SIZE_LIMIT))
-	$(call eco_size_check,eco1_eco2,$(ECO1_START_ODB),$(ECO_FLOW)/C/6_1_final.odb,)
+	$(call eco_size_check,eco1_eco2,$(ECO1_START_ODB),$(ECO_FLOW)/C/6_1_final.odb,--limit $(ECO_SIZE_LIMIT))
 
 # revision B with 301 of revision A's cells shifted by one site, which the check must fail (status 1)
 ECO_SIZE_BAD = $(ECO_FLOW)/size/bad

@@ -16,6 +16,8 @@ namespace eval eco {
   variable assigns
   variable aliases
   variable wires 0
+  variable selectors
+  array set selectors {}
   array set aliases {}
   array set affine {}
   array set supports {}
@@ -27,7 +29,7 @@ namespace eval eco {
   set assigns {}
 }
 
-proc eco::random_word {} {
+proc eco::uniform_word {} {
   variable width
   set word 0
   for {set bit 0} {$bit < $width} {incr bit 24} {
@@ -36,10 +38,37 @@ proc eco::random_word {} {
   return [expr {$word & $eco::mask}]
 }
 
+# half the patterns are uniform. In the other half the bits of one bus (a register's or a macro output's
+# bits, by name without the index) lean together: in each pattern of the third quarter a bus is either sparse
+# (a bit is 1 with a probability of 1/16) or dense (15/16), and in the last quarter 1/4 or 3/4. A change
+# behind a wide compare, such as ECO 2's restart on a 16-bit sequence number of zero while other registers
+# enable the check, then shows in many patterns instead of one in 65,536
+proc eco::random_word {key} {
+  variable width
+  variable selectors
+  set half [expr {$width / 2}]
+  set quarter [expr {$width / 4}]
+  set low_half [expr {(1 << $half) - 1}]
+  set third [expr {((1 << $quarter) - 1) << $half}]
+  set fourth [expr {((1 << $quarter) - 1) << ($half + $quarter)}]
+  regsub {\\?\[\d+\\?\]$} $key {} bus
+  if {![info exists selectors($bus)]} {
+    set selectors($bus) [uniform_word]
+  }
+  set select $selectors($bus)
+  set one_in_four [expr {[uniform_word] & [uniform_word]}]
+  set one_in_sixteen [expr {$one_in_four & [uniform_word] & [uniform_word]}]
+  set three_in_four [expr {[uniform_word] | [uniform_word]}]
+  set fifteen_in_sixteen [expr {$three_in_four | [uniform_word] | [uniform_word]}]
+  set wide [expr {($select & $fifteen_in_sixteen) | (~$select & $one_in_sixteen)}]
+  set narrow [expr {($select & $three_in_four) | (~$select & $one_in_four)}]
+  return [expr {([uniform_word] & $low_half) | ($wide & $third) | ($narrow & $fourth)}]
+}
+
 proc eco::leaf {key} {
   variable leaves
   if {![info exists leaves($key)]} {
-    set leaves($key) [random_word]
+    set leaves($key) [random_word $key]
   }
   return $leaves($key)
 }
@@ -64,6 +93,24 @@ proc eco::forget {} {
   }
   variable assigns {}
   variable wires 0
+}
+
+# the written cones only, before a proof with other rectification points than the last one
+proc eco::forget_proofs {} {
+  foreach name {affine emitted inputs_used} {
+    variable $name
+    array unset $name
+  }
+  variable assigns {}
+  variable wires 0
+}
+
+# a rectification point that is only planned yet (eco_rectify.tcl) takes its new driver in a proof
+proc eco::planned_driver {net} {
+  if {[namespace exists ::rect] && [info exists ::rect::fixed($net)]} {
+    return $::rect::fixed($net)
+  }
+  return ""
 }
 
 proc eco::is_flop {inst} {
@@ -319,6 +366,10 @@ proc eco::affine {net} {
     return $affine($net)
   }
   set form ""
+  if {[planned_driver $net] ne ""} {
+    set affine($net) $form
+    return $form
+  }
   lassign [driver $net] kind object
   switch $kind {
     port {
@@ -371,7 +422,48 @@ proc eco::emit {net} {
   if {[info exists emitted($net)]} {
     return $emitted($net)
   }
-  set form [affine $net]
+  set planned [planned_driver $net]
+  if {$planned ne ""} {
+    set emitted($net) [emit_planned $net $planned]
+    return $emitted($net)
+  }
+  return [emit_driver $net]
+}
+
+proc eco::emit_source {source} {
+  lassign $source kind net inverted
+  set name [emit $net]
+  return [expr {$inverted ? "(~$name)" : $name}]
+}
+
+proc eco::emit_planned {net planned} {
+  variable assigns
+  variable wires
+  switch [lindex $planned 0] {
+    constant {
+      return "1'b[lindex $planned 1]"
+    }
+    layout - netlist {
+      set body [emit_source $planned]
+    }
+    gate {
+      lassign $planned kind operation sources
+      set old [emit_driver $net 1]
+      lassign [lmap source $sources {emit_source $source}] a b
+      set body [dict get [list and "$old & $a" or "$old | $a" ao21 "($old & $a) | $b" oa21 "($old | $b) & $a"] $operation]
+    }
+  }
+  set name w[incr wires]
+  lappend assigns "  wire $name;" "  assign $name = $body;"
+  return $name
+}
+
+# a net's own driver as written logic; with old set, not cached, since the net itself takes a new driver
+proc eco::emit_driver {net {old 0}} {
+  variable emitted
+  variable assigns
+  variable wires
+  set form [expr {$old ? "" : [affine $net]}]
   if {$form ne "" && [llength $form] != 2} {
     set name w[incr wires]
     lappend assigns "  wire $name;" "  assign $name = [join [concat "1'b[lindex $form 0]" [lrange $form 1 end]] { ^ }];"
@@ -414,7 +506,9 @@ proc eco::emit {net} {
       }
     }
   }
-  set emitted($net) $name
+  if {!$old} {
+    set emitted($net) $name
+  }
   return $name
 }
 
@@ -488,4 +582,53 @@ proc eco::prove {pairs folder tag} {
 proc eco::location {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# a pattern that shows a change which the random patterns miss: yosys's sat solver finds leaf values where
+# the two nets differ, and the pattern at the given position takes them; leaves outside the two cones keep
+# their random bits. Returns the number of leaves set, or 0 where the solver found no such values
+proc eco::show_difference {net other folder tag position} {
+  variable inputs_used
+  variable leaves
+  forget_proofs
+  set left [emit $net]
+  set right [emit $other]
+  variable assigns
+  set inputs [lmap key [array names inputs_used] {set inputs_used($key)}]
+  set verilog [file join $folder $tag.v]
+  set channel [open $verilog w]
+  puts $channel "module miter ([join [concat $inputs difference] {, }]);"
+  foreach input $inputs {
+    puts $channel "  input $input;"
+  }
+  puts $channel "  output difference;"
+  puts $channel [join $assigns \n]
+  puts $channel "  assign difference = $left ^ $right;"
+  puts $channel "endmodule"
+  close $channel
+  set log [file join $folder $tag.sat.log]
+  catch {exec yosys -q -l $log -p "read_verilog $verilog; hierarchy -top miter; sat -set difference 1 -show-inputs -timeout 300"} 
+  set text [exec cat $log]
+  if {![regexp {SAT solving finished - model found} $text]} {
+    forget_proofs
+    return 0
+  }
+  array set by_name {}
+  foreach key [array names inputs_used] {
+    set by_name($inputs_used($key)) $key
+  }
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s+\\(leaf_\d+)\s+(\d+)\s+\S+\s+([01])\s*$} $line -> name decimal bit]} continue
+    set key $by_name($name)
+    set word [leaf $key]
+    set word [expr {$bit ? ($word | (1 << $position)) : ($word & ~(1 << $position))}]
+    set leaves($key) $word
+    incr count
+  }
+  forget_proofs
+  if {$count != [llength $inputs]} {
+    error "$tag: read $count of [llength $inputs] leaf values from $log"
+  }
+  return $count
 }

@@ -124,6 +124,36 @@ foreach entry $unproved verdict $verdicts {
   }
 }
 
+# a change that only the proof shows gets a pattern of its own from the sat solver, in the first patterns,
+# and every value is computed again, so that the rectification below sees it
+if {[llength $hidden]} {
+  set position 0
+  foreach name $hidden {
+    set entry [lindex $unproved [lsearch -exact -index 0 $unproved $name]]
+    lassign $entry name netlist_net layout_net
+    set count [eco::show_difference $netlist_net $layout_net $proof_folder shown_$position $position]
+    if {$count == 0} {
+      error "$name: the proof finds a change, but the sat solver finds no pattern for it"
+    }
+    puts $report "$name: its change shows in pattern $position, from the sat solver ($count leaves set)"
+    incr position
+  }
+  eco::forget
+  foreach net [$block getNets] {
+    eco::value $net
+  }
+  foreach net [$netlist getNets] {
+    eco::value $net
+  }
+  foreach name $hidden {
+    set entry [lindex $unproved [lsearch -exact -index 0 $unproved $name]]
+    lassign $entry name netlist_net layout_net
+    if {[eco::value $netlist_net] == [eco::value $layout_net]} {
+      error "$name: the pattern from the sat solver shows no change"
+    }
+  }
+}
+
 # logic that reads a removed register
 # synthesis can leave a register in a cone that does not depend on it (a state bit that both outcomes of
 # a test set alike), so the cone is rebuilt from the new netlist and offers nothing for reuse
@@ -249,6 +279,67 @@ proc touch {net} {
   global touched_nets
   if {$net ne "NULL"} {
     dict set touched_nets [$net getName] 1
+  }
+}
+
+# the scan successor of a flop: the SI or lockup latch pin that its output reaches, through buffers
+proc scan_successor {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {($pin eq "SI" && [regexp {^SDF} $master_name]) || ($pin eq "D" && [regexp {^DLL} $master_name])} {
+      lappend found $iterm
+    } elseif {[regexp {^(BUF|HB)} $master_name]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [scan_successor $output]]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# rectification points for the registers whose next state changed: those registers keep their own gates
+# wherever the points serve (eco_rectify.tcl)
+source $::env(PROJECT_ROOT)/flow/scripts/eco_rectify.tcl
+puts $report "rectification points"
+set points [rect::solve [lmap entry $changed {list iterm [lindex $entry 1]}] $report]
+# the registers whose change no point could take are rebuilt whole from the new synthesis
+set changed {}
+foreach load [lsort [array names rect::fallback]] {
+  lassign $load kind iterm
+  if {$kind ne "iterm" || ![eco::is_flop [$iterm getInst]] || [[$iterm getMTerm] getName] ne "D"} {
+    error "[rect::load_name $load] has no point, and only a register's data input can be rebuilt whole"
+  }
+  set name [eco::register_name [[$iterm getInst] getName]]
+  lappend changed [list $name $iterm [[[dict get $netlist_flops $name] findITerm D] getNet]]
+}
+# the outputs to prove once the patch is built, each with its counterpart in the new synthesis, taken now
+# while every register that the patch removes is still there
+set proof_loads {}
+foreach load $rect::watched {
+  set other [rect::counterpart $load]
+  if {$other ne ""} {
+    lappend proof_loads [list $load $other [rect::load_name $load]]
+  }
+}
+# from here on the layout itself carries the points
+array unset rect::fixed
+# nets in a point's fan-out carry a new function, so they are no longer offered for reuse
+foreach key [array names layout_nets] {
+  set kept {}
+  foreach net $layout_nets($key) {
+    if {![info exists rect::tainted($net)]} {
+      lappend kept $net
+    }
+  }
+  if {[llength $kept]} {
+    set layout_nets($key) $kept
+  } else {
+    unset layout_nets($key)
   }
 }
 
@@ -380,14 +471,30 @@ proc plan_pairs {net visited_name pairs_name} {
   }
 }
 
+# the netlist's nets that the points and the added registers take
+set wanted {}
+foreach entry $changed {
+  lassign $entry name iterm netlist_net
+  lappend wanted [list $netlist_net [eco::location [$iterm getInst]]]
+}
+foreach point $points {
+  lassign $point net driver
+  foreach source [rect::sources $driver] {
+    if {[lindex $source 0] eq "netlist"} {
+      set loads [rect::functional_loads $net]
+      lappend wanted [list [lindex $source 1] [eco::location [[lindex $loads 0] getInst]]]
+    }
+  }
+}
+
 set failed_matches 0
 for {set round 1} {1} {incr round} {
   array unset plan
   array set visited {}
   set pairs {}
-  foreach entry $changed {
-    lassign $entry name iterm netlist_net
-    plan_net $netlist_net [eco::location [$iterm getInst]]
+  foreach entry $wanted {
+    lassign $entry netlist_net near
+    plan_net $netlist_net $near
     plan_pairs $netlist_net visited pairs
   }
   array unset visited
@@ -465,7 +572,7 @@ proc build_net {net near} {
   return $target
 }
 
-# new cones into the changed registers
+# new cones into the added registers and those rebuilt whole
 set old_nets {}
 foreach entry $changed {
   lassign $entry name iterm netlist_net
@@ -478,6 +585,91 @@ foreach entry $changed {
   }
   $iterm connect $target
   touch $target
+}
+
+# the points' new drivers, built before any load moves, so that a point that reads another point's net
+# takes that net's new driver
+proc inverted_net {net near} {
+  set inverter [new_cell INVx1_ASAP7_75t_R $near]
+  [$inverter findITerm A] connect $net
+  touch $net
+  set output [new_net]
+  [$inverter findITerm Y] connect $output
+  return $output
+}
+
+proc tie_net {level near} {
+  global ties
+  if {![info exists ties($level)]} {
+    set name [expr {$level ? "HI" : "LO"}]
+    set tie [new_cell TIE${name}x1_ASAP7_75t_R $near]
+    set ties($level) [new_net]
+    [$tie findITerm [expr {$level ? "H" : "L"}]] connect $ties($level)
+  }
+  return $ties($level)
+}
+
+array set point_nets {}
+proc source_net {source near} {
+  global point_nets
+  lassign $source kind net inverted
+  if {$kind eq "netlist"} {
+    set target [build_net $net $near]
+  } elseif {[info exists point_nets($net)]} {
+    set target $point_nets($net)
+  } else {
+    set target $net
+  }
+  if {$inverted} {
+    set target [inverted_net $target $near]
+  }
+  return $target
+}
+
+set point_loads {}
+foreach point $points {
+  lassign $point net driver
+  set loads [rect::functional_loads $net]
+  set near [expr {[llength $loads] ? [eco::location [[lindex $loads 0] getInst]] : [eco::location [[$net getFirstOutput] getInst]]}]
+  switch [lindex $driver 0] {
+    constant {
+      set target [tie_net [lindex $driver 1] $near]
+    }
+    layout - netlist {
+      set target [source_net $driver $near]
+    }
+    gate {
+      lassign $driver kind operation sources
+      set inputs [lmap source $sources {source_net $source $near}]
+      # the old driver's pin, then a and b
+      set cell_pins [dict get {
+        and {AND2x2_ASAP7_75t_R A B}
+        or {OR2x2_ASAP7_75t_R A B}
+        ao21 {AO21x1_ASAP7_75t_R A1 A2 B}
+        oa21 {OA21x2_ASAP7_75t_R A1 B A2}
+      } $operation]
+      set cell [new_cell [lindex $cell_pins 0] $near]
+      [$cell findITerm [lindex $cell_pins 1]] connect $net
+      foreach pin [lrange $cell_pins 2 end] input $inputs {
+        [$cell findITerm $pin] connect $input
+        touch $input
+      }
+      set target [new_net]
+      [$cell findITerm Y] connect $target
+    }
+  }
+  set point_nets($net) $target
+  lappend point_loads $net $loads
+}
+foreach {net loads} $point_loads {
+  set target $point_nets($net)
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $target
+  }
+  touch $net
+  touch $target
+  lappend old_nets $net
 }
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -549,26 +741,6 @@ proc sweep {nets} {
 
 sweep $old_nets
 
-# the scan successor of a flop: the SI or lockup latch pin that its output reaches, through buffers
-proc scan_successor {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {($pin eq "SI" && [regexp {^SDF} $master_name]) || ($pin eq "D" && [regexp {^DLL} $master_name])} {
-      lappend found $iterm
-    } elseif {[regexp {^(BUF|HB)} $master_name]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && [llength [scan_successor $output]]} {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
-}
-
 # removed registers
 # each one's cone goes first, since it can read the register itself, then the chain is joined across it
 set removed_inputs {}
@@ -605,6 +777,32 @@ foreach name $removed {
   if {[llength [$output getITerms]] == 0} {
     odb::dbNet_destroy $output
   }
+}
+
+# every output in the points' fan-out and every added register, proved equal to the new synthesis
+eco::forget
+set proof_pairs {}
+set proof_names {}
+foreach entry $proof_loads {
+  lassign $entry load other name
+  lappend proof_pairs [list $other [rect::load_net $load] 0]
+  lappend proof_names $name
+}
+foreach name [array names added_flops] {
+  lappend proof_pairs [list [[[dict get $netlist_flops $name] findITerm D] getNet] [[$added_flops($name) findITerm D] getNet] 0]
+  lappend proof_names "$name/D"
+}
+set unequal {}
+foreach name $proof_names verdict [eco::prove $proof_pairs $proof_folder outputs] {
+  if {!$verdict} {
+    lappend unequal $name
+  }
+}
+puts $report "outputs proved equal to the new synthesis: [expr {[llength $proof_names] - [llength $unequal]}] of [llength $proof_names]"
+if {[llength $unequal]} {
+  puts $report "not proved: [join $unequal {, }]"
+  close $report
+  error "[llength $unequal] outputs are not proved equal to the new synthesis, [lindex $unequal 0] first"
 }
 
 # positions
