@@ -99,3 +99,15 @@ paths-part:
 paths-top:
 	mkdir -p $(REPORTS)
 	$(call paths_session,osudm_top,$(TOP_FINAL_ODB),$(TOP_SIGNOFF),$(abspath $(PART_VIEWS))/osudm_part_SS.lib)
+
+# the two paths into the state macro's spare write-back flop that ECO 2 changed, with the ECO cells on them,
+# on a revision's sign-off parasitics (REPORTS, PART_BUILD and PART_SIGNOFF as for paths-part)
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(REPORTS)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/osudm_part/config.mk WORK_HOME=$(abspath $(REPORTS)/paths_work) \
+	  PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=1 PATHS_ODB=$(abspath $(PART_FINAL_ODB)) \
+	  PATHS_SPEF=$(abspath $(PART_SIGNOFF))/parasitics/SS.spef \
+	  PATHS_SDC=$(PROJECT_ROOT)/constraints/osudm_part/func.sdc PATHS_REPORT=$(abspath $(REPORTS))/eco_paths.txt \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths
