@@ -372,6 +372,8 @@ Clocks
 
 Each trunk runs east along the south band from the southwest corner as a binary tree whose branch points lie midway between the partition clock pins they serve, so every pin sees the same wire and buffers. Repeaters (SLVT ``BUFx16f``) split each branch into equal runs of at most 100 um. The top's own registers hang from the nearest trunk leaf behind a tap buffer of their own, and a chain of delay buffers ahead of each tap brings them to the partitions' register arrival.
 
+Every layout stage is meant to give the same database from the same inputs at its pinned thread count, so that a run's figures can be traced to a database by its checksum (``make checksums``). The top's tree stage runs no ``optimize_mirroring``: after that stage's edits it mirrored 6,165 cells in run release_1_0 and 6,169 in a second run from the same placement, and the top's layout then differed between runs. Without it two runs from the same partition views gave the same database at every stage (runs/eco_second.rst).
+
 Because the partitions' trees are identical, the top balances its trunks to the partition clock pins and its own registers to the partitions' registers. The whole block then has one mean arrival, from which the port budgets are counted. Of the 100 ps of skew, the targets give 25 ps to the trunks and 75 ps to a partition's tree and the top's delayed branch. A partition's core and control registers differ by at most 30 ps in mean arrival (10 ps on the trunks and 20 ps in the tree).
 
 Paths between the two clocks inside a partition start on one trunk and end on the other. The 5% derates of both trunks, about 40 ps at SS for trunks of about 400 ps, and the 10 ps by which the trunks may differ are invisible to the partition alone. Its constraints therefore give these paths 50 ps more uncertainty, 77 ps for setup and 58 ps for hold. The partition's flow also builds, calibrates and repairs its trees with its clock pins driven by the trunk's ``BUFx16f``, while its sign-off constraints keep the ``BUFx2`` of every port. With the ``BUFx2`` the core tree reads 58 ps later at SS and the control tree 4 ps later. In top_second_route the control tree had been calibrated that way, and flat timing found hold misses of up to 27 ps on paths from ``clk_core`` to ``clk_ctrl`` registers in every partition.

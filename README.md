@@ -2,9 +2,9 @@
 
 `osudm_top` takes eight ODU streams from the framer, one per line port, and hands the payload of every OSU frame of an enabled connection to the cross-connect. Each stream is served by one copy of the partition `osudm_part`, which removes the ODU and OPU overhead, finds the 192-byte OSU frames, checks each header's CRC, looks the connection label up in tables of 512 connections, checks the sequence number and sends the realigned payload out tagged with the connection ID and error flags. The top holds the AXI4-Lite slave, the spine that carries host accesses to the partitions, and alarm and interrupt collection. The kit is ASAP7, the core clock is 1.125 GHz and the control clock is half of it.
 
-![routed partition](runs/part_fourth_route.png)
+![signed-off partition](runs/part_signed_off.png)
 
-The routed `osudm_part` (run `part_fourth_route`), filled: counter, state and configuration macros in two columns from the north edge, logic between them and in the band below. Later partition runs keep this floorplan.
+Revision A's `osudm_part` as signed off in run `release_1_0`, routed and filled (drawn by `make part-image` from the final DEF): counter, state and configuration macros in two columns from the north edge (blue), logic and fill between them and in the band below (green), the power straps across (beige).
 
 ## Status
 
