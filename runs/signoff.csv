@@ -61,19 +61,19 @@ osudm_top,bench_frame_bytes_per_cycle,23.872
 osudm_top,bench_hunt_max_bytes,4783
 osudm_top,bench_hunt_max_checks,192
 osudm_top,bench_max_latency_cycles,9
-osudm_top,cell_area_um2,1132.28
+osudm_top,cell_area_um2,1132.44
 osudm_top,core_area_um2,120118
 osudm_top,die_area_um2,120506
 osudm_top,excepted_endpoints,84
 osudm_top,exceptions,9
-osudm_top,hold_slack_ns,0.010507
+osudm_top,hold_slack_ns,0.011118
 osudm_top,max_delays_ns,0.8888
 osudm_top,period_ns,0.8888
-osudm_top,power_mw,436.447
+osudm_top,power_mw,436.45
 osudm_top,setup_slack_ns,0
 osudm_top,synth_cells,2821
 osudm_top,timed_endpoints,11349
-osudm_top,wire_length_um,138459
+osudm_top,wire_length_um,139385
 osudm_top_eco1,bench_cycles,12487
 osudm_top_eco1,bench_eco1_hunt_max_bytes,4783
 osudm_top_eco1,bench_eco1_hunt_max_bytes_from_failed_header,4976

@@ -120,6 +120,7 @@ revision_checks() {
     step_after scan-part-$rev "$eco-part" make scan-part $own
     step_after scan-top-$rev "$eco-top" make scan-top $own
     step_after paths-part-$rev "signoff-part-$eco" make paths-part $own
+    step_after eco-paths-$rev "signoff-part-$eco" make eco-paths $own
     step_after slvt-part-$rev "$eco-part" make slvt-part $own
     step_after clock-part-$rev "signoff-part-$eco" make -j 2 clock-part $own
     step_after clock-top-$rev "signoff-top-$eco" make -j 2 clock-top $own
