@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Checksums of the final databases, so that two runs can be compared from the repository.
 
-Each entry is LABEL=PATH. An OpenDB database (.odb) is hashed as it is, byte for byte. A GDS file carries
-the time it was written in its library and structure headers (BGNLIB, BGNSTR), so those twelve date fields
-are read as zero and every other record is hashed as written. The sums go to --out, one line each:
+Each entry is LABEL=PATH. A DEF or an OpenDB database (.odb) is hashed as it is, byte for byte. A GDS file
+carries the time it was written in its library and structure headers (BGNLIB, BGNSTR), so those twelve date
+fields are read as zero and every other record is hashed as written. The sums go to --out, one line each:
 "LABEL SHA256 SIZE PATH".
 
 With --check REFERENCE, the sums are compared with a file written earlier; any label whose sum differs, or
-that is missing on either side, fails the check (status 1). A file that cannot be read or parsed is an error
+that is missing on either side, fails the check (status 1). Labels that end in _odb are written but not
+compared: an OpenDB database also holds the router's pin access points, whose order followed the threads'
+timing in one run while the DEF and the GDS were the same. A file that cannot be read or parsed is an error
 (status 2), never a pass.
 """
 import argparse
@@ -104,7 +106,8 @@ def main():
     if reference is None:
         return 0
     failures = []
-    for label in sorted(set(sums) | set(reference)):
+    compared = sorted(label for label in set(sums) | set(reference) if not label.endswith('_odb'))
+    for label in compared:
         if label not in reference:
             failures.append(f'{label}: not in {arguments.check}')
         elif label not in sums:
@@ -113,7 +116,7 @@ def main():
             failures.append(f'{label}: {sums[label][:16]} here, {reference[label][:16]} in {arguments.check}')
     for failure in failures:
         print(f'differs: {failure}')
-    print(f'db_checksums: {len(failures)} of {len(set(sums) | set(reference))} databases differ from '
+    print(f'db_checksums: {len(failures)} of {len(compared)} DEF and GDS files differ from '
           f'{arguments.check}: {"FAIL" if failures else "pass"}')
     return 1 if failures else 0
 
