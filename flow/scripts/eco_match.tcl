@@ -16,6 +16,7 @@ namespace eval eco {
   variable assigns
   variable aliases
   variable wires 0
+  variable biased 0
   variable selectors
   array set selectors {}
   array set aliases {}
@@ -38,19 +39,23 @@ proc eco::uniform_word {} {
   return [expr {$word & $eco::mask}]
 }
 
-# half the patterns are uniform. In the other half the bits of one bus (a register's or a macro output's
-# bits, by name without the index) lean together: in each pattern of the third quarter a bus is either sparse
-# (a bit is 1 with a probability of 1/16) or dense (15/16), and in the last quarter 1/4 or 3/4. A change
-# behind a wide compare, such as ECO 2's restart on a 16-bit sequence number of zero while other registers
-# enable the check, then shows in many patterns instead of one in 65,536
+# the patterns are uniform, unless the proof finds a change that they miss (eco_patch.tcl sets biased).
+# Then half of them stay uniform, and in the other half the bits of one bus (a register's or a macro
+# output's bits, by name without the index) lean together: in each pattern of the third quarter a bus is
+# either sparse (a bit is 1 with a probability of 1/16) or dense (15/16), and in the last quarter 1/4 or 3/4.
+# A change behind a wide compare, such as ECO 2's restart on a 16-bit sequence number of zero while other
+# registers enable the check, then shows in many patterns instead of one in 65,536
 proc eco::random_word {key} {
   variable width
+  variable biased
   variable selectors
+  if {!$biased} {
+    return [uniform_word]
+  }
   set half [expr {$width / 2}]
   set quarter [expr {$width / 4}]
-  set low_half [expr {(1 << $half) - 1}]
-  set third [expr {((1 << $quarter) - 1) << $half}]
-  set fourth [expr {((1 << $quarter) - 1) << ($half + $quarter)}]
+  set wide [expr {((1 << $quarter) - 1) << $half}]
+  set narrow [expr {((1 << $quarter) - 1) << ($half + $quarter)}]
   regsub {\\?\[\d+\\?\]$} $key {} bus
   if {![info exists selectors($bus)]} {
     set selectors($bus) [uniform_word]
@@ -60,9 +65,9 @@ proc eco::random_word {key} {
   set one_in_sixteen [expr {$one_in_four & [uniform_word] & [uniform_word]}]
   set three_in_four [expr {[uniform_word] | [uniform_word]}]
   set fifteen_in_sixteen [expr {$three_in_four | [uniform_word] | [uniform_word]}]
-  set wide [expr {($select & $fifteen_in_sixteen) | (~$select & $one_in_sixteen)}]
-  set narrow [expr {($select & $three_in_four) | (~$select & $one_in_four)}]
-  return [expr {([uniform_word] & $low_half) | ($wide & $third) | ($narrow & $fourth)}]
+  set leaning_wide [expr {($select & $fifteen_in_sixteen) | (~$select & $one_in_sixteen)}]
+  set leaning_narrow [expr {($select & $three_in_four) | (~$select & $one_in_four)}]
+  return [expr {([uniform_word] & ((1 << $half) - 1)) | ($leaning_wide & $wide) | ($leaning_narrow & $narrow)}]
 }
 
 proc eco::leaf {key} {
@@ -552,7 +557,7 @@ proc eco::prove {pairs folder tag} {
   set proved [file join $folder $tag.proved.aig]
   exec yosys -q -l [file join $folder $tag.yosys.log] -p \
     "read_verilog $verilog; hierarchy -top miter; aigmap; write_aiger -map $map $aiger" 2>@1
-  exec yosys-abc -c "&r $aiger; &sat -a -z -C 2000000; &w $proved" > [file join $folder $tag.abc.log] 2>@1
+  exec yosys-abc -c "&r $aiger; &fraig -x; &sat -a -z -C 2000000; &w $proved" > [file join $folder $tag.abc.log] 2>@1
 
   set positions {}
   foreach line [split [exec cat $map] \n] {

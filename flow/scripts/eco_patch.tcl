@@ -124,9 +124,13 @@ foreach entry $unproved verdict $verdicts {
   }
 }
 
-# a change that only the proof shows gets a pattern of its own from the sat solver, in the first patterns,
+# a change that only the proof shows: the patterns are drawn again with buses leaning sparse or dense
+# (eco::random_word), each such change gets a pattern of its own from the sat solver in the first patterns,
 # and every value is computed again, so that the rectification below sees it
 if {[llength $hidden]} {
+  set eco::biased 1
+  array unset eco::leaves
+  array unset eco::selectors
   set position 0
   foreach name $hidden {
     set entry [lindex $unproved [lsearch -exact -index 0 $unproved $name]]

@@ -770,6 +770,7 @@ proc rect::solve {watched_loads report} {
     lappend points [list $net $driver $cost $mended]
     puts $report [format "point %d: %s, %s, about %s new cells, mends %d outputs" $round [$net getName] \
       [describe $driver] $cost [llength $mended]]
+    puts $report "  mends: [join [lsort [lmap load $mended {regsub {(\$_\w+_)?/D$} [load_name $load] {}}]] {, }]"
     flush $report
   }
 
