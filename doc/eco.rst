@@ -36,9 +36,9 @@ No stage builds a clock tree or runs global placement again.
 Finding the change
 ------------------
 
-Registers of the layout and of the new netlist are matched by name, with the suffix that synthesis gives a register's cell type (``$_SDFFE_PN0P_``) left out. Every net of both databases is then given a value under the same 8,192 random patterns at the leaves, which are the register outputs (by register name), the input ports and the macro outputs. Half the patterns are uniform, and the other half come in four blocks of 1,024 where a leaf is 1 with a probability of 1/16, 1/4, 3/4 and 15/16, so that a change behind a wide compare (a 16-bit sequence number of zero, in ECO 2) shows in many patterns. Cells are evaluated from the Liberty functions, so buffers, sizes, delay cells and the scan multiplexers of the layout leave the values unchanged. Two nets of different value compute different functions of the leaves.
+Registers of the layout and of the new netlist are matched by name, with the suffix that synthesis gives a register's cell type (``$_SDFFE_PN0P_``) left out. Every net of both databases is then given a value under the same 10,240 random patterns at the leaves, which are the register outputs (by register name), the input ports and the macro outputs. 8,192 patterns are uniform. In the other 2,048 the bits of one bus (a register's or a macro output's bits) lean together: in each pattern a bus is either sparse or dense (a bit is 1 with a probability of 1/16 or 15/16 in the first 1,024, 1/4 or 3/4 in the last), so that a change behind a wide compare (a 16-bit sequence number of zero, in ECO 2) shows in many patterns. Cells are evaluated from the Liberty functions, so buffers, sizes, delay cells and the scan multiplexers of the layout leave the values unchanged. Two nets of different value compute different functions of the leaves.
 
-Equal values are only candidates. A difference that needs the 16-bit header check to pass shows in one pattern of 65,536, so it is seldom among the 8,192. Each claim of equality that the stage relies on is therefore proved: the two cones are written as one Verilog miter with the leaves as inputs, Yosys maps it to an and-inverter graph, and ABC (``&sat``, up to 2,000,000 conflicts for each output) proves each difference constant. An output that is not proved counts as a difference. Parity trees of different shape, such as the header check's syndrome in two syntheses, are beyond the solver, so a cone of exclusive-or, inverter and buffer cells down to the leaves is written as a sorted sum of its leaves, and two equal sums become one node.
+Equal values are only candidates. A difference that needs the 16-bit header check to pass shows in one pattern of 65,536, so it is seldom among the uniform patterns. Each claim of equality that the stage relies on is therefore proved: the two cones are written as one Verilog miter with the leaves as inputs, Yosys maps it to an and-inverter graph, and ABC (``&sat``, up to 2,000,000 conflicts for each output) proves each difference constant. An output that is not proved counts as a difference. Parity trees of different shape, such as the header check's syndrome in two syntheses, are beyond the solver, so a cone of exclusive-or, inverter and buffer cells down to the leaves is written as a sorted sum of its leaves, and two equal sums become one node.
 
 A register that has no name in the RTL is numbered by synthesis (``u_realigner/_9309_``), and another synthesis can give it another number. The registers that are left unmatched on both sides are therefore paired where their data inputs have the same value, the netlist's register takes the layout's name, and the values are computed again, up to four times.
 
@@ -49,7 +49,7 @@ Rectification points
 
 The layout keeps every gate whose function of its own inputs still serves. A rectification point is a net of the routed start database that takes a new driver, so that every register input, macro input and output port downstream of it equals the new synthesis (``flow/scripts/eco_rectify.tcl``). Registers whose next state changes only through such a net keep their own gates.
 
-The points are chosen one at a time. Every net in the fan-in of the register inputs that still differ is a candidate, and so is the output of a removed register. For each candidate the stage forces the net to 0 and then to 1 under the 8,192 patterns, evaluates its fan-out to the outputs, and finds the patterns where the net must be 1, those where it must be 0, and those where either serves. Outputs that agree now must stay so; an output that still differs is mended by the candidate if one of the two values puts it right in every pattern without breaking another. A driver for that need is then sought, in this order of cost:
+The points are chosen one at a time. Every net in the fan-in of the register inputs that still differ is a candidate, and so is the output of a removed register. For each candidate the stage forces the net to 0 and then to 1 under the 10,240 patterns, evaluates its fan-out to the outputs, and finds the patterns where the net must be 1, those where it must be 0, and those where either serves. Outputs that agree now must stay so; an output that still differs is mended by the candidate if one of the two values puts it right in every pattern without breaking another. A driver for that need is then sought, in this order of cost:
 
 1. a constant, where the need is all of one value;
 2. a net of the layout, as it is or behind a new inverter, from the fan-in of the differing outputs but never from the candidate's own fan-out;
@@ -109,7 +109,7 @@ The final stage writes revision A's top database again byte for byte, and only t
 Records
 -------
 
-A release compares each configuration's figures with its row in ``runs/signoff.csv``, and refuses to write the record in the same run. After a change that moves a revision's figures, ``make eco1-signoff ECO_SIGNOFF_FLAGS=--record`` (and ``eco2``) writes the rows, which are committed before the release run. Two such runs write the file, so they run one after the other.
+A release compares each configuration's figures with its row in ``runs/signoff.csv``, and refuses to write the record in the same run. After a change that moves a revision's figures, ``make eco1-signoff ECO_SIGNOFF_FLAGS=--record`` (and ``eco2``) writes the rows, which are committed before the release run. With ``--only`` the command renews only the figures of the checks named; the tops' rows in eco_second were renewed so, from ``placement,routing,power,slack,exceptions,constrained,sdc``, the checks that give every figure of a top's row that a new partition can move, while the partitions ran whole. Runs that write the file end at different times; each run's printed figures are compared with the committed rows.
 
 Targets
 -------
@@ -134,6 +134,8 @@ Targets
      - Each ECO's added cells in red on its final partition.
    * - ``make eco1-top``, ``make eco2-top``
      - The partition's views of the revision, the top's final stage and the top's views.
+   * - ``make eco-paths``
+     - The two setup paths into the state macro's spare write-back flop, with the ECO cells on each, on a revision's sign-off parasitics (``PART_BUILD``, ``PART_SIGNOFF`` and ``REPORTS`` as for ``make paths-part``).
    * - ``make eco1-signoff``, ``make eco2-signoff``
      - The sign-off command on the revision's partition and then its top (``ECO_SIGNOFF_FLAGS`` adds ``--record`` in a run that writes the record, ``--release`` in the release run).
 

@@ -175,6 +175,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 436.45 mW at TT (A)
+   * - `eco_second <eco_second.rst>`_
+     - ECO 1 and ECO 2 at rectification points (117 and 10 cells, revision C 127 from A); both partitions signed off with their records; a top that repeats
+     - 0 ps (tops), +19.2 ps (B partition), +19.2 ps (C partition)
+     - 0
+     - +11.1 ps (tops), +7.3 ps (partitions)
+     - 0
+     - 0
+     - 436.42 mW at TT (B top)
    * - `function_checks <function_checks.rst>`_
      - RTL
      -

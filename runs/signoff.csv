@@ -24,18 +24,18 @@ osudm_part_eco1,bench_frame_bytes_per_cycle,23.872
 osudm_part_eco1,bench_hunt_max_bytes,4783
 osudm_part_eco1,bench_hunt_max_checks,192
 osudm_part_eco1,bench_max_latency_cycles,9
-osudm_part_eco1,cell_area_um2,2800.53
+osudm_part_eco1,cell_area_um2,2804.36
 osudm_part_eco1,core_area_um2,11430.7
 osudm_part_eco1,die_area_um2,11471.5
 osudm_part_eco1,excepted_endpoints,8
 osudm_part_eco1,exceptions,5
 osudm_part_eco1,hold_slack_ns,0.007255
 osudm_part_eco1,period_ns,0.8888
-osudm_part_eco1,power_mw,53.8654
-osudm_part_eco1,setup_slack_ns,0.018853
+osudm_part_eco1,power_mw,53.8707
+osudm_part_eco1,setup_slack_ns,0.019151
 osudm_part_eco1,synth_cells,19361
 osudm_part_eco1,timed_endpoints,12720
-osudm_part_eco1,wire_length_um,127252
+osudm_part_eco1,wire_length_um,127389
 osudm_part_eco2,bench_cycles,12487
 osudm_part_eco2,bench_eco1_hunt_max_bytes,4783
 osudm_part_eco2,bench_eco1_hunt_max_bytes_from_failed_header,4976
@@ -44,18 +44,18 @@ osudm_part_eco2,bench_frame_bytes_per_cycle,23.872
 osudm_part_eco2,bench_hunt_max_bytes,4783
 osudm_part_eco2,bench_hunt_max_checks,192
 osudm_part_eco2,bench_max_latency_cycles,9
-osudm_part_eco2,cell_area_um2,2804.67
+osudm_part_eco2,cell_area_um2,2805.21
 osudm_part_eco2,core_area_um2,11430.7
 osudm_part_eco2,die_area_um2,11471.5
 osudm_part_eco2,excepted_endpoints,8
 osudm_part_eco2,exceptions,5
 osudm_part_eco2,hold_slack_ns,0.007255
 osudm_part_eco2,period_ns,0.8888
-osudm_part_eco2,power_mw,53.8765
-osudm_part_eco2,setup_slack_ns,0.018792
+osudm_part_eco2,power_mw,53.8758
+osudm_part_eco2,setup_slack_ns,0.019246
 osudm_part_eco2,synth_cells,19360
 osudm_part_eco2,timed_endpoints,12720
-osudm_part_eco2,wire_length_um,127597
+osudm_part_eco2,wire_length_um,127458
 osudm_top,bench_cycles,12487
 osudm_top,bench_frame_bytes_per_cycle,23.872
 osudm_top,bench_hunt_max_bytes,4783
@@ -82,19 +82,19 @@ osudm_top_eco1,bench_frame_bytes_per_cycle,23.872
 osudm_top_eco1,bench_hunt_max_bytes,4783
 osudm_top_eco1,bench_hunt_max_checks,192
 osudm_top_eco1,bench_max_latency_cycles,9
-osudm_top_eco1,cell_area_um2,1132.28
+osudm_top_eco1,cell_area_um2,1132.44
 osudm_top_eco1,core_area_um2,120118
 osudm_top_eco1,die_area_um2,120506
 osudm_top_eco1,excepted_endpoints,84
 osudm_top_eco1,exceptions,9
-osudm_top_eco1,hold_slack_ns,0.010507
+osudm_top_eco1,hold_slack_ns,0.011118
 osudm_top_eco1,max_delays_ns,0.8888
 osudm_top_eco1,period_ns,0.8888
-osudm_top_eco1,power_mw,436.37
+osudm_top_eco1,power_mw,436.416
 osudm_top_eco1,setup_slack_ns,0
 osudm_top_eco1,synth_cells,2821
 osudm_top_eco1,timed_endpoints,11349
-osudm_top_eco1,wire_length_um,138459
+osudm_top_eco1,wire_length_um,139385
 osudm_top_eco2,bench_cycles,12487
 osudm_top_eco2,bench_eco1_hunt_max_bytes,4783
 osudm_top_eco2,bench_eco1_hunt_max_bytes_from_failed_header,4976
@@ -103,16 +103,16 @@ osudm_top_eco2,bench_frame_bytes_per_cycle,23.872
 osudm_top_eco2,bench_hunt_max_bytes,4783
 osudm_top_eco2,bench_hunt_max_checks,192
 osudm_top_eco2,bench_max_latency_cycles,9
-osudm_top_eco2,cell_area_um2,1132.28
+osudm_top_eco2,cell_area_um2,1132.44
 osudm_top_eco2,core_area_um2,120118
 osudm_top_eco2,die_area_um2,120506
 osudm_top_eco2,excepted_endpoints,84
 osudm_top_eco2,exceptions,9
-osudm_top_eco2,hold_slack_ns,0.010507
+osudm_top_eco2,hold_slack_ns,0.011118
 osudm_top_eco2,max_delays_ns,0.8888
 osudm_top_eco2,period_ns,0.8888
-osudm_top_eco2,power_mw,436.459
+osudm_top_eco2,power_mw,436.456
 osudm_top_eco2,setup_slack_ns,0
 osudm_top_eco2,synth_cells,2821
 osudm_top_eco2,timed_endpoints,11349
-osudm_top_eco2,wire_length_um,138459
+osudm_top_eco2,wire_length_um,139385

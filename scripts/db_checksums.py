@@ -8,8 +8,8 @@ fields are read as zero and every other record is hashed as written. The sums go
 
 With --check REFERENCE, the sums are compared with a file written earlier; any label whose sum differs, or
 that is missing on either side, fails the check (status 1). Labels that end in _odb are written but not
-compared: an OpenDB database also holds the router's pin access points, whose order followed the threads'
-timing in one run while the DEF and the GDS were the same. A file that cannot be read or parsed is an error
+compared: in one run a database differed in 643 bytes of data that neither its DEF nor its GDS carries,
+which were the same. A file that cannot be read or parsed is an error
 (status 2), never a pass.
 """
 import argparse

@@ -40,5 +40,27 @@ foreach {title from to} $classes {
   puts $report "  ECO cells on it: [expr {[llength $eco_cells] ? [join $eco_cells {, }] : {none}}]"
   puts $report $text
 }
+# the worst path into the flop that runs through a cell of ECO 2, where the revision has any
+set eco_cells [get_cells -quiet eco2_cell_*]
+set to_cells [get_cells {u_state_ram1/write_data_q?32?*}]
+set paths [expr {[llength $eco_cells] ? [find_timing_paths -path_delay max -through $eco_cells -to $to_cells -group_path_count 1] : {}}]
+if {[llength $paths] == 0} {
+  puts $report "through a cell of ECO 2 to the spare write-back flop: no such path in this revision"
+} else {
+  set path [lindex $paths 0]
+  set slack [sta::time_sta_ui [$path slack]]
+  utl::teeStringBegin
+  report_checks -path_delay max -through $eco_cells -to $to_cells -fields {input_pin fanout} -digits 1
+  set text [utl::teeStringEnd]
+  set on_path {}
+  foreach {match cell} [regexp -all -inline {\m(eco[12]_cell_\d+)/} $text] {
+    if {$cell ni $on_path} {
+      lappend on_path $cell
+    }
+  }
+  puts $report [format "through a cell of ECO 2 to the spare write-back flop: slack %.1f ps" $slack]
+  puts $report "  ECO cells on it: [join $on_path {, }]"
+  puts $report $text
+}
 close $report
 puts [exec cat $::env(PATHS_REPORT)]

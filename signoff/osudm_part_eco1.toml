@@ -71,216 +71,63 @@ except = [
   "u_delineator._4617_",
   "u_delineator._4618_",
   "u_delineator._4935_",
-  "u_delineator._4936_",
-  "u_delineator._4937_",
-  "u_delineator._4938_",
-  "u_delineator._4941_",
-  "u_delineator._4942_",
-  "u_delineator._4944_",
-  "u_delineator._4945_",
-  "u_delineator._4947_",
-  "u_delineator._4948_",
-  "u_delineator._4950_",
-  "u_delineator._4951_",
-  "u_delineator._4953_",
-  "u_delineator._4954_",
-  "u_delineator._4956_",
-  "u_delineator._4957_",
-  "u_delineator._4959_",
-  "u_delineator._4960_",
-  "u_delineator._4974_",
   "u_delineator._4975_",
   "u_delineator._4976_",
-  "u_delineator._4977_",
-  "u_delineator._4978_",
-  "u_delineator._4979_",
-  "u_delineator._4980_",
-  "u_delineator._4981_",
-  "u_delineator._4982_",
-  "u_delineator._4983_",
-  "u_delineator._4984_",
-  "u_delineator._4985_",
-  "u_delineator._4986_",
-  "u_delineator._4987_",
-  "u_delineator._4988_",
-  "u_delineator._4989_",
-  "u_delineator._4994_",
-  "u_delineator._4995_",
-  "u_delineator._4996_",
-  "u_delineator._4997_",
-  "u_delineator._5000_",
-  "u_delineator._5001_",
-  "u_delineator._5004_",
-  "u_delineator._5005_",
-  "u_delineator._5006_",
-  "u_delineator._5008_",
-  "u_delineator._5010_",
-  "u_delineator._5018_",
-  "u_delineator._5019_",
   "u_delineator._5024_",
   "u_delineator._5025_",
-  "u_delineator._5026_",
-  "u_delineator._5027_",
-  "u_delineator._5028_",
-  "u_delineator._5030_",
-  "u_delineator._5032_",
-  "u_delineator._5033_",
-  "u_delineator._5034_",
-  "u_delineator._5035_",
-  "u_delineator._5036_",
-  "u_delineator._5037_",
-  "u_delineator._5040_",
-  "u_delineator._5041_",
-  "u_delineator._5042_",
-  "u_delineator._5043_",
-  "u_delineator._5044_",
   "u_delineator._5047_",
   "u_delineator._5048_",
   "u_delineator._5049_",
-  "u_delineator._5050_",
-  "u_delineator._5051_",
-  "u_delineator._5052_",
-  "u_delineator._5053_",
-  "u_delineator._5057_",
-  "u_delineator._5058_",
-  "u_delineator._5059_",
-  "u_delineator._5060_",
-  "u_delineator._5061_",
-  "u_delineator._5062_",
-  "u_delineator._5063_",
   "u_delineator._5067_",
-  "u_delineator._5069_",
   "u_delineator._5070_",
   "u_delineator._5071_",
-  "u_delineator._5072_",
-  "u_delineator._5073_",
-  "u_delineator._5074_",
-  "u_delineator._5075_",
-  "u_delineator._5076_",
-  "u_delineator._5077_",
-  "u_delineator._5080_",
-  "u_delineator._5081_",
-  "u_delineator._5083_",
-  "u_delineator._5084_",
-  "u_delineator._5085_",
-  "u_delineator._5086_",
-  "u_delineator._5087_",
   "u_delineator._5088_",
   "u_delineator._5089_",
   "u_delineator._5090_",
-  "u_delineator._5091_",
-  "u_delineator._5092_",
-  "u_delineator._5093_",
-  "u_delineator._5094_",
-  "u_delineator._5095_",
-  "u_delineator._5096_",
-  "u_delineator._5098_",
-  "u_delineator._5099_",
+  "u_delineator._5097_",
   "u_delineator._5100_",
-  "u_delineator._5101_",
   "u_delineator._5102_",
-  "u_delineator._5103_",
-  "u_delineator._5104_",
-  "u_delineator._5105_",
-  "u_delineator._5106_",
-  "u_delineator._5108_",
-  "u_delineator._5109_",
-  "u_delineator._5110_",
-  "u_delineator._5111_",
-  "u_delineator._5112_",
-  "u_delineator._5113_",
   "u_delineator._5114_",
   "u_delineator._5115_",
   "u_delineator._5116_",
-  "u_delineator._5117_",
-  "u_delineator._5118_",
-  "u_delineator._5119_",
-  "u_delineator._5120_",
-  "u_delineator._5121_",
-  "u_delineator._5122_",
-  "u_delineator._5123_",
-  "u_delineator._5125_",
-  "u_delineator._5126_",
-  "u_delineator._5127_",
-  "u_delineator._5128_",
-  "u_delineator._5129_",
+  "u_delineator._5132_",
+  "u_delineator._5133_",
   "u_delineator._5134_",
   "u_delineator._5135_",
   "u_delineator._5136_",
   "u_delineator._5137_",
-  "u_delineator._5138_",
   "u_delineator._5139_",
   "u_delineator._5140_",
-  "u_delineator._5141_",
   "u_delineator._5142_",
   "u_delineator._5143_",
   "u_delineator._5144_",
   "u_delineator._5145_",
   "u_delineator._5146_",
-  "u_delineator._5147_",
-  "u_delineator._5148_",
-  "u_delineator._5149_",
-  "u_delineator._5150_",
-  "u_delineator._5151_",
   "u_delineator._5152_",
   "u_delineator._5153_",
   "u_delineator._5154_",
   "u_delineator._5155_",
   "u_delineator._5156_",
-  "u_delineator._5157_",
-  "u_delineator._5158_",
-  "u_delineator._5159_",
-  "u_delineator._5160_",
-  "u_delineator._5161_",
-  "u_delineator._5162_",
-  "u_delineator._5163_",
-  "u_delineator._5164_",
-  "u_delineator._5165_",
-  "u_delineator._5166_",
-  "u_delineator._5168_",
-  "u_delineator._5169_",
-  "u_delineator._5170_",
-  "u_delineator._5171_",
-  "u_delineator._5179_",
-  "u_delineator._5180_",
   "u_delineator._5181_",
-  "u_delineator._5183_",
   "u_delineator._5187_",
   "u_delineator._5212_",
-  "u_delineator._5213_",
-  "u_delineator._5215_",
-  "u_delineator._5216_",
   "u_delineator._5217_",
   "u_delineator._5218_",
   "u_delineator._5219_",
   "u_delineator._5220_",
   "u_delineator._5221_",
   "u_delineator._5222_",
-  "u_delineator._5224_",
-  "u_delineator._5225_",
-  "u_delineator._5227_",
-  "u_delineator._5228_",
-  "u_delineator._5229_",
-  "u_delineator._5230_",
-  "u_delineator._5232_",
-  "u_delineator._5233_",
-  "u_delineator._5234_",
-  "u_delineator._5235_",
-  "u_delineator._5236_",
-  "u_delineator._5237_",
   "u_delineator._5239_",
   "u_delineator._5240_",
   "u_delineator._5241_",
   "u_delineator._5242_",
   "u_delineator._5243_",
-  "u_delineator._5245_",
-  "u_delineator._5246_",
   "u_delineator._5247_",
   "u_delineator._5248_",
   "u_delineator._5249_",
   "u_delineator._5250_",
   "u_delineator.failures[2]$_SDFFE_PN0P_",
-  "u_delineator.place1088",
+  "u_delineator.place1143",
   "u_delineator.reload_step[0]$_DFF_P_",
   "u_delineator.reload_step[1]$_DFF_P_",
   "u_delineator.reload_step[2]$_DFF_P_",

@@ -21,58 +21,8 @@ start = "$eco_start"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # begin: cells that the ECO stage removed, written by scripts/eco_except.py from its patch report
-  "u_sequence_check._523_",
-  "u_sequence_check._558_",
-  "u_sequence_check._559_",
-  "u_sequence_check._560_",
-  "u_sequence_check._561_",
-  "u_sequence_check._562_",
-  "u_sequence_check._563_",
-  "u_sequence_check._564_",
-  "u_sequence_check._565_",
-  "u_sequence_check._566_",
-  "u_sequence_check._568_",
-  "u_sequence_check._569_",
-  "u_sequence_check._570_",
-  "u_sequence_check._571_",
-  "u_sequence_check._572_",
-  "u_sequence_check._573_",
-  "u_sequence_check._574_",
-  "u_sequence_check._575_",
-  "u_sequence_check._576_",
-  "u_sequence_check._577_",
-  "u_sequence_check._578_",
-  "u_sequence_check._579_",
-  "u_sequence_check._580_",
-  "u_sequence_check._581_",
-  "u_sequence_check._582_",
-  "u_sequence_check._583_",
-  "u_sequence_check._584_",
-  "u_sequence_check._585_",
-  "u_sequence_check._586_",
-  "u_sequence_check._587_",
-  "u_sequence_check._588_",
-  "u_sequence_check._589_",
-  "u_sequence_check._590_",
-  "u_sequence_check._591_",
-  "u_sequence_check._593_",
-  "u_sequence_check._594_",
-  "u_sequence_check._598_",
-  "u_sequence_check._599_",
-  "u_sequence_check._600_",
-  "u_sequence_check._601_",
-  "u_sequence_check._602_",
-  "u_sequence_check._603_",
-  "u_sequence_check._607_",
-  "u_sequence_check._608_",
-  "u_sequence_check._611_",
-  "u_sequence_check._811_",
-  "u_sequence_check._812_",
   "u_sequence_check._813_",
-  "u_sequence_check._814_",
   "u_sequence_check._832_",
-  "u_sequence_check._833_",
-  "u_sequence_check._836_",
   # end of the cells that the ECO stage removed
 ]
 reason = "ECO 2 rebuilds the next-state cones of the sequence check's error flags and of the state row's spare and error bits (write_data_q[32] and [33] of both state macro wrappers) from the new synthesis. The cells listed are the old gates of those cones; no register is added or removed. make eco-except writes the list from the ECO stage's report, and the ECO lane of make signoff checks it."

@@ -25,15 +25,29 @@ The block has three revisions, each built by `make signoff` from a clean checkou
 | `osudm_part_eco1` (B), `osudm_part_eco2` (C) | SIGNOFF PASS, 30 passed each, with `--release` |
 | `osudm_top_eco1` (B), `osudm_top_eco2` (C) | SIGNOFF PASS, 30 passed each, with `--release` |
 
-Revision A's partition is byte for byte the layout of run `top_fourth_route` (commit `ec485d7`), on which the ECOs are made, and revisions B and C are byte for byte those of run `eco_first`. Revision A's top has a new clock tree since top_fourth_route, because the partition's Liberty views now list their timing groups in a fixed order (`runs/release_first.rst`); the figures that moved are listed in `runs/release_1_0.rst`; the largest change is flat hold from a partition to the top, +24.1 ps before and +21.9 ps now. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` is empty.
+Revision A's partition is byte for byte the layout of run `top_fourth_route` (commit `ec485d7`), on which the ECOs are made. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` is empty.
+
+**Since release 1.0** (run `eco_second`, `runs/eco_second.rst`):
+
+- The ECO stage patches each revision at rectification points: nets of the routed start database that take a new driver, so that the registers behind them keep their gates. Each point is proved before it is taken, and every output it reaches is proved equal to the new synthesis once the patch is built (doc/eco.rst). ECO 1 now adds 117 cells (103 and 14 hold cells; 241 in release 1.0), ECO 2 adds 10 (101), and revision C stands 127 cells from revision A's placement (342). `make eco-size` holds all three figures to 300. The RTL, the ECO RTL patches, the interface sections and the benches are those of release 1.0 (`git diff release-1.0 -- rtl tb eco/eco1_rtl.patch eco/eco2_rtl.patch` is empty).
+- The top's tree stage no longer runs `optimize_mirroring`, which mirrored a different number of cells from the same placement in two runs. Three runs of the top since then gave the same DEF and GDS, and `make checksums` writes the sums of every final layout for the run records.
+- Revision A's partition is unchanged: a clean `make signoff` at 74d69e4 rebuilt its DEF and GDS as in release_1_0, and passed its sign-off with `--release`.
+
+| Configuration | Verdict since release 1.0 |
+|---|---|
+| `osudm_part_eco1` (B) | SIGNOFF PASS, 29 passed, which wrote its record (eco_second) |
+| `osudm_part_eco2` (C) | SIGNOFF PASS, 29 passed, which wrote its record (eco_second) |
+| `osudm_top` (A), `osudm_top_eco1` (B), `osudm_top_eco2` (C) | records written from the figure checks alone (`--record --only placement,routing,power,slack,exceptions,constrained,sdc`); not judged whole since |
+
+**Release 1.1 is not made yet.** It is the commit at which one `make signoff` from a clean checkout passes every step with the new patches; the records of B and C in `runs/signoff.csv` are renewed for it.
 
 Open, and not signed off by the runs above:
 
-- The 300-cell limit of an ECO is checked per ECO (241 and 101 cells added or moved). Read for both ECOs together against revision A, revision C adds 342 and misses it; `make eco-size` reports that figure, and the reading awaits the customer's answer.
-- The ECO patches are larger than the requirements' estimates (224 cells against about 50 gates, 101 against about 40), because the ECO stage rebuilds each changed register's whole next-state cone from the new synthesis (doc/eco.rst).
+- Release 1.1: the tops of the new revisions B and C, and their own checks (scan shift at the top, clock reports, flat timing, IR sum, mutants), have not run whole since release 1.0; the release run judges them.
+- The ECO patches are still larger than the requirements' estimates for ECO 1: 103 cells and 14 hold cells against about 50 gates, since no net of revision A carries the failed header's position or address plus one, and each of those 14 register bits and the header wait's bits take a point of their own (about 90 cells). ECO 2's 10 cells are below its estimate of about 40.
 - Every timing figure that involves the SRAMs rests on the macros' only view, which is typical (see below).
 
-The targets below are those of revision A. Figures from run `release_1_0` (commit `3b745af`) are of the release; those from `top_fourth_route` (commit `ec485d7`) were not measured again there, and the partition's layout is the same in both. The revisions' own figures follow.
+The targets below are those of revision A. Figures from run `release_1_0` (commit `3b745af`) are of the release; those from `top_fourth_route` (commit `ec485d7`) were not measured again there, and the partition's layout is the same in both. The top has been rebuilt since without `optimize_mirroring` (eco_second): its record gives hold at FF +11.1 ps, 139,385 um of wire and 436.45 mW, and its other figures below are release_1_0's until the release run measures them again. The revisions' own figures follow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -71,7 +85,7 @@ The targets below are those of revision A. Figures from run `release_1_0` (commi
 | flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing) and +35.7 ps top to partition, hold +7.3 ps at FF within a partition and +21.9 ps partition to top | `make flat-timing`, release_1_0 |
 | power at TT | | 436.45 mW | release_1_0 |
 
-Revisions B and C against their own targets, from run `release_1_0` (commit `3b745af`), whose ECO layouts are byte for byte those of `eco_first`:
+Revisions B and C with the patches of release 1.0 (whole next-state cones), from run `release_1_0` (commit `3b745af`), whose ECO layouts are byte for byte those of `eco_first`:
 
 | Target | Specification | Revision B | Revision C | Run |
 |---|---|---|---|---|
@@ -92,6 +106,23 @@ Revisions B and C against their own targets, from run `release_1_0` (commit `3b7
 | SLVT share, partition | at most 35% | 0.04% | 0.04% | `make slvt-part`, release_1_0 |
 | mutants caught, partition and top | 26 of 30, and 14 of 20 in control | 28 and 29 of 30, 20 of 20 | 29 and 29 of 30, 20 of 20 | signoff `mutants`, release_1_0 |
 | power at TT, partition and top | | 53.9 mW, 436.4 mW | 53.9 mW, 436.5 mW | release_1_0 |
+
+Revisions B and C with the patches at rectification points, from run `eco_second` (scripts of commit `38a7f19`), not released yet:
+
+| Target | Specification | Revision B | Revision C | Run |
+|---|---|---|---|---|
+| cells added or moved by the ECO | at most 300 | 117 added (103 and 14 hold cells), 0 moved (112 removed) | 10 added, 0 moved (2 removed) | `make eco-size`, eco_second |
+| revision C against revision A | at most 300 | | 127 added, 0 moved (114 removed) | `make eco-size`, eco_second |
+| rectification points | | 27 for 40 changed registers, 5 constants for removed ones | 3 for 6 changed registers | `5_3_eco_patch.rpt`, eco_second |
+| equivalence to the changed RTL | proved | `equiv` PASS | `equiv` PASS | eco_second |
+| base kept (ports, pins, outline, placement, tree) | `frozen` | PASS, 112 listed removals, 6 of them flops | PASS, 2 listed removals | eco_second |
+| position loop setup at SS | at least 89 ps | +136.5 ps | +136.5 ps | `make paths-part`, eco_second |
+| partition setup at SS, hold at FF | 0 or better | +19.2 ps, +7.3 ps | +19.2 ps, +7.3 ps | eco_second |
+| worst partition register path at SS | 0 or better | +100.0 ps | +99.9 ps (in the realigner, as in A) | `make paths-part`, eco_second |
+| state macro read and `data_bank` to the `spare` write-back flop | 0 or better | +115.0 ps, +118.5 ps | +114.4 ps, +117.8 ps (no ECO cell on either) | `make eco-paths`, eco_second |
+| top setup at SS, hold at FF (figure checks only) | 0 or better | 0 ps, +11.1 ps | 0 ps, +11.1 ps | eco_second |
+| scan chains, partition | every scan flop | 2,889 of 2,889 | 2,889 of 2,889 | `make scan-part`, eco_second |
+| power at TT, partition and top | | 53.87 mW, 436.42 mW | 53.88 mW, 436.46 mW | eco_second |
 
 The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so every figure that rests on them is an estimate.
 
@@ -116,8 +147,10 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | `make slew-part`, `make paths-part`, `make paths-top`, `make checks-bad` | the nets with the least slew margin, the worst setup paths by class, and the utilization, SLVT and IR checks failing on bad inputs |
 | `make eco-rtl`, `make eco-bench` | the patched sources of revisions B and C under `build/eco/`, and their benches, which must pass there and fail on the frozen RTL |
 | `make eco1-part`, `make eco2-part` | ECO 1 on revision A's routed partition and ECO 2 on revision B's, to GDS in `build/eco_flow/<revision>/`, with the size check (doc/eco.rst) |
-| `make eco-size`, `make eco-size-bad`, `make eco-except-check`, `make eco-except-bad` | the cells each ECO added or moved, at most 300, and the `[frozen]` exceptions against the removed cells, each also on a bad input |
+| `make eco-size`, `make eco-size-bad`, `make eco-except-check`, `make eco-except-bad` | the cells added or moved by each ECO and by revision C against revision A, each at most 300, and the `[frozen]` exceptions against the removed cells, each also on a bad input |
 | `make eco1-top`, `make eco2-top`, `make eco1-signoff`, `make eco2-signoff` | the revision's views and top, and the sign-off command on its partition and top |
+| `make eco-paths` | the two setup paths into the state macro's `spare` write-back flop that ECO 2 changed, and the worst one through ECO 2's cells, on a revision's sign-off parasitics |
+| `make checksums`, `make checksums-bad`, `make part-image` | the sums of every final layout's DEF, GDS and database (`CHECKSUMS_REF` compares DEF and GDS with another run's), the comparison failing on a changed sum, and the picture of the signed-off partition above |
 | `make mutant-proof`, `make mutant-proof-bad` | the proof that the delineator mutant which survives revision B's top-level mutant run changes no output, and the same proof failing on a mutant that does (doc/verification.rst) |
 | `make model` | the Murphi models of the host port and the table pipeline (outside CI) |
 
