@@ -19,8 +19,8 @@ The patched copy is synthesized by the base flow's own synthesis (``synth-part``
      - ``eco_netlist.tcl``
      - The synthesized netlist, linked flat into a database of its own.
    * - ``5_3_eco_patch``
-     - ``eco_patch.tcl``, ``eco_match.tcl``
-     - Changed registers found, new cones copied in, dead logic and removed registers taken out, scan chains joined, new cells placed, touched nets routed globally.
+     - ``eco_patch.tcl``, ``eco_match.tcl``, ``eco_rectify.tcl``
+     - Changed registers found, rectification points chosen and proved, their new drivers built, dead logic and removed registers taken out, the outputs proved again, scan chains joined, new cells placed, touched nets routed globally.
    * - ``5_4_eco_route``
      - ``eco_route.tcl``
      - Detailed route of the touched nets, extraction, setup, hold and slew at both corners, and the position loop's setup slack.
