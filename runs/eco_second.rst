@@ -267,6 +267,41 @@ depend on the partition's layout. These runs judge those seven checks only:
 
 Each run's printed figures equal its rows in ``runs/signoff.csv``.
 
+Layouts behind these figures
+----------------------------
+
+``make checksums`` on the layouts that the sign-off runs above judged wrote ``runs/eco_second_checksums.txt``
+(sha256 of each final DEF, GDS with its dates read as zero, and database). The first 16 digits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - DEF
+     - GDS
+   * - revision A, partition (release_1_0's)
+     - ``37e77a724432b58e``
+     - ``4cd186b9d386dff0``
+   * - revision A, top (without mirroring)
+     - ``66538b5dae8aacea``
+     - ``da17270137939a49``
+   * - revision B, partition
+     - ``7c80a1f350d3a596``
+     - ``230f8b7eab4b18a8``
+   * - revision B, top
+     - ``66538b5dae8aacea``
+     - ``39163d4e265f47d8``
+   * - revision C, partition
+     - ``65f8ac61c40f7a7b``
+     - ``3c1f4c9717ffcc2a``
+   * - revision C, top
+     - ``66538b5dae8aacea``
+     - ``69522a74f16374fd``
+
+The tops of B and C have revision A's top database and DEF, since the ECO leaves the partition's abstract as
+it was; only their GDS takes the revision's partition. Release 1.1's run can be compared with these
+(``make checksums CHECKSUMS_REF=runs/eco_second_checksums.txt``).
+
 A top that repeats
 ------------------
 

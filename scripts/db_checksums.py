@@ -100,7 +100,7 @@ def main():
         return 2
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, 'w') as stream:
-        stream.write('# sha256 of each final database; a GDS with its header dates read as zero\n')
+        stream.write('# written by scripts/db_checksums.py (make checksums): sha256 of each final layout; a GDS with its header dates read as zero\n')
         stream.write('\n'.join(lines) + '\n')
     print('\n'.join(lines))
     if reference is None:
