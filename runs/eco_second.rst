@@ -349,7 +349,12 @@ Not judged here
   did not run on them; release 1.1's run judges them.
 - A clean ``make signoff`` at 74d69e4 ran beside this work as a trial of the release run. It rebuilt revision A's
   partition (DEF and GDS as in release_1_0) and passed its sign-off with ``--release``, and built the top of
-  the table above. Its ECOs came from 74d69e4's stage, before the ``&fraig`` sweep (ECO 1 took 282 cells
+  the table above (the same DEF and GDS), whose sign-off with ``--release`` passed as well, against the top's
+  record of release 1.0::
+
+     SIGNOFF PASS osudm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS osudm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+ Its ECOs came from 74d69e4's stage, before the ``&fraig`` sweep (ECO 1 took 282 cells
   there, since one match was left undecided), and the ``[frozen]`` lists of 74d69e4 were release 1.0's, so its
-  ECO sign-off and exception checks failed as they had to; the revision C partition's run was stopped. It is
-  not a record of this job's patches.
+  ECO sign-off and exception checks failed as they had to; the revision C partition's run was stopped. Its
+  ECO steps are not a record of this job's patches.

@@ -37,7 +37,8 @@ Revision A's partition is byte for byte the layout of run `top_fourth_route` (co
 |---|---|
 | `osudm_part_eco1` (B) | SIGNOFF PASS, 29 passed, which wrote its record (eco_second) |
 | `osudm_part_eco2` (C) | SIGNOFF PASS, 29 passed, which wrote its record (eco_second) |
-| `osudm_top` (A), `osudm_top_eco1` (B), `osudm_top_eco2` (C) | records written from the figure checks alone (`--record --only placement,routing,power,slack,exceptions,constrained,sdc`); not judged whole since |
+| `osudm_top` (A) | SIGNOFF PASS, 30 passed, with `--release`, in a trial `make signoff` at 74d69e4, on the top that eco_second's checksums name; record renewed from its figure checks |
+| `osudm_top_eco1` (B), `osudm_top_eco2` (C) | records written from the figure checks alone (`--record --only placement,routing,power,slack,exceptions,constrained,sdc`); not judged whole since |
 
 **Release 1.1 is not made yet.** It is the commit at which one `make signoff` from a clean checkout passes every step with the new patches; the records of B and C in `runs/signoff.csv` are renewed for it.
 
