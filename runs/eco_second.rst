@@ -354,7 +354,7 @@ Not judged here
 
      SIGNOFF PASS osudm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
      SIGNOFF PASS osudm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
- Its ECOs came from 74d69e4's stage, before the ``&fraig`` sweep (ECO 1 took 282 cells
-  there, since one match was left undecided), and the ``[frozen]`` lists of 74d69e4 were release 1.0's, so its
+
+  Its ECOs came from 74d69e4's stage, before the ``&fraig`` sweep (ECO 1 took 282 cells there, since one match was left undecided), and the ``[frozen]`` lists of 74d69e4 were release 1.0's, so its
   ECO sign-off and exception checks failed as they had to; the revision C partition's run was stopped. Its
   ECO steps are not a record of this job's patches.
