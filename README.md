@@ -16,7 +16,7 @@ The block has three revisions, each built by `make signoff` from a clean checkou
 | B | A's routed partition, by ECO 1 | three failed headers in a row (eight in A) end SYNC, and the hunt resumes at the failed header's byte plus 193 | `signoff/osudm_part_eco1.toml` | `signoff/osudm_top_eco1.toml` |
 | C | B's routed partition, by ECO 2 | a sequence number that jumps to zero on a connection's first frame after enabling is a restart, not an error | `signoff/osudm_part_eco2.toml` | `signoff/osudm_top_eco2.toml` |
 
-**Release 1.0 is commit `3b745af`.** At that commit one `make signoff` from a clean checkout (run `release_1_0`, `runs/release_1_0.rst`, 4 h 17 min) built revisions A, B and C at both levels, gave SIGNOFF PASS with `--release` on all six configurations, each comparing its figures with its record in `runs/signoff.csv`, and passed every own check of every revision. Later commits change the README, `doc/` and `runs/`, and add `make handoff-arcs`, a report on the hand-off views that changes no layout, view or check of `make signoff`. The git tag `release-1.0` marks the commit.
+**Release 1.0 is commit `3b745af`.** At that commit one `make signoff` from a clean checkout (run `release_1_0`, `runs/release_1_0.rst`, 4 h 17 min) built revisions A, B and C at both levels, gave SIGNOFF PASS with `--release` on all six configurations, each comparing its figures with its record in `runs/signoff.csv`, and passed every own check of every revision. Later commits change the README, `doc/` and `runs/`, and add `make handoff-arcs`, a report on the hand-off views that changes no layout, view or check of `make signoff`. The git tag `release-1.0` marks the commit (`git tag release-1.0 3b745af` where a checkout lacks it).
 
 | Configuration | Verdict in release_1_0 |
 |---|---|
