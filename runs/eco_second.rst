@@ -355,6 +355,13 @@ Not judged here
      SIGNOFF PASS osudm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
      SIGNOFF PASS osudm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+  Its clock report of that top (``make clock-top``, passed) at SS: ``clk_core`` 573.4 ps of insertion and
+  75.1 ps of skew (574.5 and 76.1 ps in release_1_0), ``clk_ctrl`` 544.5 and 42.6 ps; the top's registers
+  -5.8 ps (``clk_core``) and -2.0 ps (``clk_ctrl``) against the partitions'. The trunks at each partition's
+  pins now differ by -9.3 to +6.2 ps at SS and -9.4 to +5.9 ps at FF, within the 10 ps of design review R10
+  by 0.6 ps (-5.3 to +0.9 ps and -4.4 to +0.2 ps in release_1_0): the routing of the trunks moved with the
+  placement that mirroring had changed. That margin is small, and the release run measures it again.
+
   Its ECOs came from 74d69e4's stage, before the ``&fraig`` sweep (ECO 1 took 282 cells there, since one match was left undecided), and the ``[frozen]`` lists of 74d69e4 were release 1.0's, so its
   ECO sign-off and exception checks failed as they had to; the revision C partition's run was stopped. Its
   ECO steps are not a record of this job's patches.

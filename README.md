@@ -46,9 +46,10 @@ Open, and not signed off by the runs above:
 
 - Release 1.1: the tops of the new revisions B and C, and their own checks (scan shift at the top, clock reports, flat timing, IR sum, mutants), have not run whole since release 1.0; the release run judges them.
 - The ECO patches are still larger than the requirements' estimates for ECO 1: 103 cells and 14 hold cells against about 50 gates, since no net of revision A carries the failed header's position or address plus one, and each of those 14 register bits and the header wait's bits take a point of their own (about 90 cells). ECO 2's 10 cells are below its estimate of about 40.
+- The rebuilt top's trunks differ by up to 9.4 ps at a partition's pins (trial run at 74d69e4), within design review R10's 10 ps by only 0.6 ps; release_1_0's top had 5.3 ps.
 - Every timing figure that involves the SRAMs rests on the macros' only view, which is typical (see below).
 
-The targets below are those of revision A. Figures from run `release_1_0` (commit `3b745af`) are of the release; those from `top_fourth_route` (commit `ec485d7`) were not measured again there, and the partition's layout is the same in both. The top has been rebuilt since without `optimize_mirroring` (eco_second): its record gives hold at FF +11.1 ps, 139,385 um of wire and 436.45 mW, and its other figures below are release_1_0's until the release run measures them again. The revisions' own figures follow.
+The targets below are those of revision A. Figures from run `release_1_0` (commit `3b745af`) are of the release; those from `top_fourth_route` (commit `ec485d7`) were not measured again there, and the partition's layout is the same in both. The top has been rebuilt since without `optimize_mirroring` (eco_second): its record gives hold at FF +11.1 ps, 139,385 um of wire and 436.45 mW, and the trial run at 74d69e4 gave `clk_core` 573.4 ps of insertion and 75.1 ps of skew at SS and trunks -9.3 to +6.2 ps at SS and -9.4 to +5.9 ps at FF (`make clock-top`); its other figures below are release_1_0's until the release run measures them again. The revisions' own figures follow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
