@@ -361,6 +361,10 @@ Not judged here
   pins now differ by -9.3 to +6.2 ps at SS and -9.4 to +5.9 ps at FF, within the 10 ps of design review R10
   by 0.6 ps (-5.3 to +0.9 ps and -4.4 to +0.2 ps in release_1_0): the routing of the trunks moved with the
   placement that mirroring had changed. That margin is small, and the release run measures it again.
+  Flat timing of revision A with that top (``make flat-timing``, passed): setup at SS 0 ps within the top
+  (borrowing) and +32.6 ps from top to partition (+35.7 ps in release_1_0), hold at FF +7.3 ps within a
+  partition and +23.7 ps from partition to top (+21.9 ps); the IR drop of both levels on VDD 1.304%
+  (``make ir-sum``, as before).
 
   Its ECOs came from 74d69e4's stage, before the ``&fraig`` sweep (ECO 1 took 282 cells there, since one match was left undecided), and the ``[frozen]`` lists of 74d69e4 were release 1.0's, so its
   ECO sign-off and exception checks failed as they had to; the revision C partition's run was stopped. Its

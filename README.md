@@ -49,7 +49,7 @@ Open, and not signed off by the runs above:
 - The rebuilt top's trunks differ by up to 9.4 ps at a partition's pins (trial run at 74d69e4), within design review R10's 10 ps by only 0.6 ps; release_1_0's top had 5.3 ps.
 - Every timing figure that involves the SRAMs rests on the macros' only view, which is typical (see below).
 
-The targets below are those of revision A. Figures from run `release_1_0` (commit `3b745af`) are of the release; those from `top_fourth_route` (commit `ec485d7`) were not measured again there, and the partition's layout is the same in both. The top has been rebuilt since without `optimize_mirroring` (eco_second): its record gives hold at FF +11.1 ps, 139,385 um of wire and 436.45 mW, and the trial run at 74d69e4 gave `clk_core` 573.4 ps of insertion and 75.1 ps of skew at SS and trunks -9.3 to +6.2 ps at SS and -9.4 to +5.9 ps at FF (`make clock-top`); its other figures below are release_1_0's until the release run measures them again. The revisions' own figures follow.
+The targets below are those of revision A. Figures from run `release_1_0` (commit `3b745af`) are of the release; those from `top_fourth_route` (commit `ec485d7`) were not measured again there, and the partition's layout is the same in both. The top has been rebuilt since without `optimize_mirroring` (eco_second): its record gives hold at FF +11.1 ps, 139,385 um of wire and 436.45 mW, and the trial run at 74d69e4 gave `clk_core` 573.4 ps of insertion and 75.1 ps of skew at SS and trunks -9.3 to +6.2 ps at SS and -9.4 to +5.9 ps at FF (`make clock-top`), and flat timing +32.6 ps from top to partition at SS and hold +7.3 ps within a partition and +23.7 ps from partition to top at FF (`make flat-timing`); its other figures below are release_1_0's until the release run measures them again. The revisions' own figures follow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
