@@ -346,7 +346,9 @@ Not judged here
 
 - The tops of the new revisions B and C were not run whole (DRC, LVS, clocks, levels and the rest), and the
   own checks that read them (scan shift at the top, clock reports, flat timing, IR sum) and the mutant runs
-  did not run on them; release 1.1's run judges them.
+  did not run on them here. Run release_1_1 (``runs/release_1_1.rst``, commit c95d800) then judged them whole:
+  SIGNOFF PASS with ``--release`` on all six configurations and every own check passed, on layouts with this
+  run's checksums, byte for byte.
 - A clean ``make signoff`` at 74d69e4 ran beside this work as a trial of the release run. It rebuilt revision A's
   partition (DEF and GDS as in release_1_0) and passed its sign-off with ``--release``, and built the top of
   the table above (the same DEF and GDS), whose sign-off with ``--release`` passed as well, against the top's
