@@ -99,6 +99,13 @@ Each revision has its own sign-off configuration at both levels (``signoff/osudm
 
 Release 1.0 rebuilt the whole next-state cone of every changed register (224 and 101 new cells, 342 for revision C against revision A, ``runs/eco_first.rst``). The patches at rectification points and their sizes are in ``runs/eco_second.rst``.
 
+Repeatability
+-------------
+
+The ECO stages are meant to give the same databases from the same inputs at their pinned thread count, on any machine and from any checkout folder. OpenDB objects appear in Tcl as handles whose text is a memory address, so any order taken from the handles follows the heap of the process, which changes with the machine's paths and environment. In release 1.1 the rectification sorted the outputs to be mended by their handles, and offers of equal cost were taken in that order: a build on a second machine took the same 27 points of ECO 1 in another order and one point from another layout net (``_2520_`` for ``_2367_``), and revision B's layout then differed from point 7 on, with the same cell counts. Outputs are now sorted by instance and pin name wherever an order is taken (``rect::by_name``). The SAT solver's time limit is the other input that could follow the machine: a time-out now stops the stage instead of leaving the pattern out.
+
+``make checksums`` writes the sum of every final layout and of every output of the ECO stages (synthesis, netlist database, patch, route and repair databases, their reports and parasitics, the scan chains) into ``build/full_signoff/checksums.txt`` and compares it with ``runs/layout_checksums.txt``. A final DEF or GDS that differs fails the run, and the other outputs that differ are listed in stage order, so that the first stage at which two builds part can be read from the repository. A layout that is meant to change gets its new sums committed with the run that made it. A synthesis netlist is summed without its ``src`` attribute lines, which name the sources by a path relative to the run folder, and a SPEF file without its date.
+
 The top
 -------
 

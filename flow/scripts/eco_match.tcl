@@ -614,9 +614,16 @@ proc eco::show_difference {net other folder tag position} {
   set log [file join $folder $tag.sat.log]
   catch {exec yosys -q -l $log -p "read_verilog $verilog; hierarchy -top miter; sat -set difference 1 -show-inputs -timeout 300"} 
   set text [exec cat $log]
-  if {![regexp {SAT solving finished - model found} $text]} {
+  # a time-out would make the patterns, and so the patch, depend on the machine's speed
+  if {[string match "*Interrupted SAT solver: TIMEOUT!*" $text]} {
+    error "$tag: yosys's sat solver timed out, see $log"
+  }
+  if {[regexp {SAT solving finished - no model found} $text]} {
     forget_proofs
     return 0
+  }
+  if {![regexp {SAT solving finished - model found} $text]} {
+    error "$tag: yosys's sat solver gave no result, see $log"
   }
   array set by_name {}
   foreach key [array names inputs_used] {

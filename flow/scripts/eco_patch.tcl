@@ -313,7 +313,7 @@ puts $report "rectification points"
 set points [rect::solve [lmap entry $changed {list iterm [lindex $entry 1]}] $report]
 # the registers whose change no point could take are rebuilt whole from the new synthesis
 set changed {}
-foreach load [lsort [array names rect::fallback]] {
+foreach load [rect::by_name [array names rect::fallback]] {
   lassign $load kind iterm
   if {$kind ne "iterm" || ![eco::is_flop [$iterm getInst]] || [[$iterm getMTerm] getName] ne "D"} {
     error "[rect::load_name $load] has no point, and only a register's data input can be rebuilt whole"

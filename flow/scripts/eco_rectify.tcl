@@ -574,6 +574,13 @@ proc rect::differing {loads} {
   return $result
 }
 
+# loads once each, in name order. A load holds database handles, whose text is a memory address, so an order
+# taken from the handles follows the heap and changes between machines
+proc rect::by_name {loads} {
+  set named [lmap load [lsort -unique $loads] {list [load_name $load] $load}]
+  return [lmap entry [lsort -index 0 $named] {lindex $entry 1}]
+}
+
 proc rect::load_name {load} {
   lassign $load kind object
   if {$kind eq "bterm"} {
@@ -652,7 +659,7 @@ proc rect::solve {watched_loads report} {
   global block
   variable fallback
   array set tainted {}
-  set watched [lsort -unique $watched_loads]
+  set watched [by_name $watched_loads]
   # the outputs that differ from the new synthesis, by the patterns or by the proof
   array set wrong {}
   foreach load $watched {
@@ -663,7 +670,7 @@ proc rect::solve {watched_loads report} {
     set differ [differing $watched]
     if {[llength $differ] == 0} {
       # an output that the proof found changed but no pattern shows is rebuilt whole
-      foreach load [array names wrong] {
+      foreach load [by_name [array names wrong]] {
         set fallback($load) 1
         puts $report "rebuilt whole, since no pattern shows its change: [load_name $load]"
       }
@@ -759,7 +766,7 @@ proc rect::solve {watched_loads report} {
       set tainted($other) 1
     }
     lappend watched {*}[lindex $fanout 1]
-    set watched [lsort -unique $watched]
+    set watched [by_name $watched]
     foreach source [sources $driver] {
       if {[lindex $source 0] eq "netlist"} {
         foreach other [netlist_fanin [list [lindex $source 1]]] {
