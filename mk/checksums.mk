@@ -1,16 +1,20 @@
 # checksums of every final layout (scripts/db_checksums.py): the DEF, GDS and database of revision A's partition
-# and top, and of the partitions and tops of revisions B and C, so that a run record can say which layouts its
-# figures came from
+# and top, and of the partitions and tops of revisions B and C, then every output of the ECO stages, so that a run
+# record can say which layouts its figures came from and where two runs part
 CHECKSUMS = build/full_signoff/checksums.txt
 CHECKSUM_ENTRIES = \
 	$(foreach level,part_A:$(PART_BUILD) top_A:$(TOP_BUILD) part_B:$(ECO_FLOW)/B top_B:$(ECO_FLOW)/top_B \
-	  part_C:$(ECO_FLOW)/C top_C:$(ECO_FLOW)/top_C,$(call checksum_entries,$(level)))
+	  part_C:$(ECO_FLOW)/C top_C:$(ECO_FLOW)/top_C,$(call checksum_entries,$(level))) \
+	$(foreach revision,B C,$(foreach file,$(ECO_STAGE_OUTPUTS),eco_$(revision)/$(file)=$(ECO_FLOW)/$(revision)/$(file)))
 # LABEL:FOLDER gives the final stage's DEF, GDS and database
 checksum_entries = $(word 1,$(subst :, ,$(1)))_def=$(word 2,$(subst :, ,$(1)))/6_1_final.def \
 	$(word 1,$(subst :, ,$(1)))_gds=$(word 2,$(subst :, ,$(1)))/6_1_final.gds \
 	$(word 1,$(subst :, ,$(1)))_odb=$(word 2,$(subst :, ,$(1)))/6_1_final.odb
-# CHECKSUMS_REF names sums written by another run, which these must equal
-CHECKSUMS_REF ?=
+ECO_STAGE_OUTPUTS = 1_synth.v 1_synth_stat.txt 1_2_netlist.odb \
+	5_3_eco_patch.rpt 5_3_eco_patch.odb 5_4_eco_route.rpt 5_4_eco_route.spef 5_4_eco_route.odb \
+	5_5_eco_repair.rpt 5_5_eco_repair.spef 5_5_eco_repair.odb scan_chains.txt
+# the committed sums of the layouts whose figures the README gives; a final DEF or GDS that differs fails
+CHECKSUMS_REF ?= runs/layout_checksums.txt
 
 .PHONY: checksums checksums-bad
 checksums:
@@ -31,7 +35,9 @@ checksums-bad:
 	    echo "checksums-bad: the check gave status $$status on a changed sum, not the expected failure"; exit 1; \
 	  fi
 
-# a small picture of revision A's signed-off partition, for the README and the run records
+# a small picture of revision A's signed-off partition from its GDS, for the README and the run records
+# the FakeRAM macros are empty cells in the GDS, so their outlines and pins come from the kit's LEF
+PART_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram7_256x34.lef fakeram_256x64.lef)
 .PHONY: part-image
 part-image:
-	$(ECO_IMAGE_PYTHON) flow/scripts/layout_image.py $(PART_BUILD)/6_1_final.def $(PART_BUILD)/final.png --lef $(ECO_IMAGE_LEFS)
+	$(ECO_IMAGE_PYTHON) scripts/gds_image.py $(PART_BUILD)/6_1_final.gds $(PART_BUILD)/final.png 300 --lef $(PART_IMAGE_LEFS)

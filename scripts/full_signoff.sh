@@ -173,7 +173,8 @@ wait
 step fourstate make fourstate
 step fourstate-netlist make fourstate-netlist
 
-# the checksum of every final database, for the run record (CHECKSUMS_REF compares them with another run's)
+# the checksum of every final layout and ECO stage output, compared with the committed runs/layout_checksums.txt:
+# a final DEF or GDS that differs fails, so the run shows that it rebuilt the layouts that the README describes
 if want part && want top && want eco; then
   step checksums make checksums
 fi

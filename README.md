@@ -4,7 +4,7 @@
 
 ![signed-off partition](runs/part_signed_off.png)
 
-Revision A's `osudm_part` as signed off in runs `release_1_0` and `release_1_1` (the same layout), routed and filled (drawn by `make part-image` from the final DEF): counter, state and configuration macros in two columns from the north edge (blue), logic and fill between them and in the band below (green), the power straps across (beige).
+Revision A's `osudm_part` as signed off in runs `release_1_0` and `release_1_1` (the same layout), drawn by `make part-image` from the final GDS with the FakeRAM outlines and signal pins taken from their LEF: counter, state and configuration macros in two columns from the north edge (slate, signal pins red), placed cells (brown) and fill (dark grey) between and below them, routing coloured per pixel by the layer that is densest there against its own average (M2 blue, M3 green, M4 red, M5 amber, M6 violet), power straps in faint grey and the I/O pins in white along the north and south edges.
 
 ## Status
 
