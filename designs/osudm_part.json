@@ -69,7 +69,8 @@
       "+test=reset_core",
       "+test=reset_ctrl",
       "+test=reset_both",
-      "+test=idle"
+      "+test=idle",
+      "+test=counter_wrap"
     ],
     "instance": "dut.u_part0"
   },

@@ -37,7 +37,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=hunt", "+test=latency", "+test=errors", "+test=host",
-                 "+test=reset_core", "+test=reset_ctrl", "+test=reset_both", "+test=idle"]
+                 "+test=reset_core", "+test=reset_ctrl", "+test=reset_both", "+test=idle", "+test=counter_wrap"]
   },
   "spec": "doc/interface.rst",
   "model": "model/osudm_model.py",

@@ -1,12 +1,12 @@
 ECO 1: the revision's directed bench runs join the design files' run list, so that the bench, gate-level, coverage and mutant checks of its sign-off run them
 --- a/designs/osudm_part.json
 +++ b/designs/osudm_part.json
-@@ -69,7 +69,8 @@
-       "+test=reset_core",
+@@ -70,7 +70,8 @@
        "+test=reset_ctrl",
        "+test=reset_both",
--      "+test=idle"
-+      "+test=idle",
+       "+test=idle",
+-      "+test=counter_wrap"
++      "+test=counter_wrap",
 +      "+test=eco1"
      ],
      "instance": "dut.u_part0"
@@ -17,8 +17,8 @@ ECO 1: the revision's directed bench runs join the design files' run list, so th
      "data": [],
      "seconds": 40,
      "plusargs": ["+test=workload", "+test=hunt", "+test=latency", "+test=errors", "+test=host",
--                 "+test=reset_core", "+test=reset_ctrl", "+test=reset_both", "+test=idle"]
-+                 "+test=reset_core", "+test=reset_ctrl", "+test=reset_both", "+test=idle",
+-                 "+test=reset_core", "+test=reset_ctrl", "+test=reset_both", "+test=idle", "+test=counter_wrap"]
++                 "+test=reset_core", "+test=reset_ctrl", "+test=reset_both", "+test=idle", "+test=counter_wrap",
 +                 "+test=eco1"]
    },
    "spec": "doc/interface.rst",

@@ -22,7 +22,7 @@
    localparam int LATENCY_LIMIT = 13;
    localparam int CLEAR_CYCLES = 256;
    localparam int HUNT_CHECKS_LIMIT = 192;
-@@ -423,6 +436,8 @@
+@@ -425,6 +438,8 @@
      int checks;
      int false_passes;
      bit after_reset;
@@ -31,7 +31,7 @@
    endclass
  
    // the reference model of one partition, fed with its input words and output words
-@@ -463,6 +478,9 @@
+@@ -465,6 +480,9 @@
      int hunt_checks;
      int hunt_false;
      bit hunt_after_reset;
@@ -41,7 +41,7 @@
      acquisition acquisitions[$];
      level_timeline status_line;
      level_timeline alarm0_line;
-@@ -545,6 +563,9 @@
+@@ -547,6 +565,9 @@
        hunt_checks = 0;
        hunt_false = 0;
        hunt_after_reset = 1;
@@ -51,7 +51,7 @@
        first_word = 1;
        previous_row = 0;
        previous_col = 0;
-@@ -736,6 +757,8 @@
+@@ -738,6 +759,8 @@
                found.checks = hunt_checks;
                found.false_passes = hunt_false;
                found.after_reset = hunt_after_reset;
@@ -60,7 +60,7 @@
                acquisitions.push_back(found);
                set_status(cycle);
                accept_frame(start, header, cycle);
-@@ -760,7 +783,15 @@
+@@ -762,7 +785,15 @@
                  delineation = HUNT;
                  failures = 0;
                  frame_position = 0;
@@ -77,7 +77,7 @@
                  hunt_start = check;
                  hunt_checks = 0;
                  hunt_false = 0;
-@@ -872,6 +903,9 @@
+@@ -874,6 +905,9 @@
                fail($sformatf("%s: frame with header in cycle %0d (seq %0d) left in cycle %0d, after its latency bound in cycle %0d",
                               where, frames[position].header_cycle, frames[position].sequence_number, cycle, frames[position].deadline));
            fail($sformatf("%s: unexpected sop word %s conn %04h (no frame expected with this payload)", where, hex24(data), conn));
@@ -148,7 +148,7 @@
        ticks(150);
        source[5].wrap_col = COLUMNS + 1 + round * 14 / 5;
        source[5].fault = FAULT_WRAP;
-@@ -2079,11 +2094,592 @@
+@@ -2235,11 +2250,592 @@
      finish_run();
    endtask
  
@@ -741,10 +741,10 @@
      case (name)
        "workload": run_workload();
        "hunt": run_hunt();
-@@ -2094,7 +2690,19 @@
-       "reset_ctrl": run_reset_ctrl();
+@@ -2251,7 +2847,19 @@
        "reset_both": run_reset_both();
        "idle": run_idle();
+       "counter_wrap": run_counter_wrap();
 -      default: fail($sformatf("no run named %s", name));
 +      default: begin
 +        bit known;

@@ -1,10 +1,10 @@
 ECO 2: the revision's directed bench runs join the design files' run list, so that the bench, gate-level, coverage and mutant checks of its sign-off run them
 --- a/designs/osudm_part.json
 +++ b/designs/osudm_part.json
-@@ -70,7 +70,8 @@
-       "+test=reset_ctrl",
+@@ -71,7 +71,8 @@
        "+test=reset_both",
        "+test=idle",
+       "+test=counter_wrap",
 -      "+test=eco1"
 +      "+test=eco1",
 +      "+test=eco2"
@@ -16,7 +16,7 @@ ECO 2: the revision's directed bench runs join the design files' run list, so th
 @@ -38,7 +38,7 @@
      "seconds": 40,
      "plusargs": ["+test=workload", "+test=hunt", "+test=latency", "+test=errors", "+test=host",
-                  "+test=reset_core", "+test=reset_ctrl", "+test=reset_both", "+test=idle",
+                  "+test=reset_core", "+test=reset_ctrl", "+test=reset_both", "+test=idle", "+test=counter_wrap",
 -                 "+test=eco1"]
 +                 "+test=eco1", "+test=eco2"]
    },

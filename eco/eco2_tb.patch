@@ -19,7 +19,7 @@
    // the stimulus of the base runs stays that of revision A
    localparam int BASE_FAILURE_LIMIT = 8;
  
-@@ -1075,10 +1078,12 @@
+@@ -1099,10 +1102,12 @@
            if (!frame.delivered && !frame.stranded)
              return 0;
            flags = world.config_row[1] ? sequence_flags(frame.sequence_number, world.state_row[15:0]) : 2'b00;
@@ -51,7 +51,7 @@
    string run_choice;
    int eco_turn = 0;
    bit eco_group = 0;
-@@ -2663,6 +2665,378 @@
+@@ -2819,6 +2821,378 @@
      eco_turn++;
    end
  

@@ -4,7 +4,7 @@ ECO_BENCH_JOBS ?= 6
 ECO_BENCH_TIMEOUT ?= 300
 ECO_BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-ECO_BENCH_BASE_RUNS = workload hunt latency errors host reset_core reset_ctrl reset_both idle
+ECO_BENCH_BASE_RUNS = workload hunt latency errors host reset_core reset_ctrl reset_both idle counter_wrap
 ECO1_BENCH_RUNS = eco1_three_failures eco1_two_failures_and_a_pass eco1_wrap eco1_every_position eco1_core_reset
 ECO2_BENCH_RUNS = eco2_restart_on_first_frame eco2_later_jump_to_zero eco2_first_frame_jumps_elsewhere \
   eco2_rewrite_does_not_rearm eco2_core_reset eco2_counters_once

@@ -43,6 +43,8 @@ name = "fakeram7_256x34"
 
 [[macro]]
 name = "fakeram_256x64"
+# the bench's model, in which a write replaces the row; the counter_wrap run preloads counter rows through it
+model = ["tb/models/fakeram_256x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

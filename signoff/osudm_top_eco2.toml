@@ -36,6 +36,8 @@ name = "fakeram7_256x34"
 
 [[macro]]
 name = "fakeram_256x64"
+# the bench's model, in which a write replaces the row; the counter_wrap run preloads counter rows through it
+model = ["tb/models/fakeram_256x64.v"]
 
 # the reset pins are asynchronous; every other input is timed on a clock
 [[crossing]]

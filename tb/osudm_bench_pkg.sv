@@ -315,9 +315,11 @@ package osudm_bench_pkg;
 
     function string show();
       string name;
+
+      // no ?: on the frame here, because Verilator 5.046 evaluates it for every kind and a host event has no frame
       case (kind)
-        EVENT_FRAME: name = $sformatf("frame seq %0d %s conn %04h error %0d", frame.sequence_number,
-                                      frame.delivered ? "delivered" : "dropped", frame.conn, frame.error);
+        EVENT_FRAME: name = $sformatf("frame seq %0d delivered %0d conn %04h error %0d", frame.sequence_number,
+                                      frame.delivered, frame.conn, frame.error);
         EVENT_CONFIG_WRITE: name = $sformatf("config write %08h", data);
         EVENT_STATE_WRITE: name = $sformatf("state write %08h", data);
         EVENT_CONFIG_READ: name = $sformatf("config read %08h", value);
@@ -978,6 +980,28 @@ package osudm_bench_pkg;
       return host;
     endfunction
 
+    // a counter row written through the SRAM model replaces the counts of every world that the row may be in
+    function void preload_counts(int label, logic [31:0] frames, logic [31:0] seq_errors);
+      row_track track;
+      table_world kept[$];
+      track = row_of(label);
+      if (track.events.size() > 0)
+        fail($sformatf("%s: connection %0d: counter row preloaded while %0d requests are pending", where, label,
+                       track.events.size()));
+      foreach (track.worlds[world_index]) begin
+        bit known;
+        track.worlds[world_index].frames = frames;
+        track.worlds[world_index].seq_errors = seq_errors;
+        known = 0;
+        foreach (kept[item])
+          if (kept[item].same(track.worlds[world_index]))
+            known = 1;
+        if (!known)
+          kept.push_back(track.worlds[world_index]);
+      end
+      track.worlds = kept;
+    endfunction
+
     function bit crosses(row_event one, row_event other);
       bit one_frame;
       bit other_frame;
@@ -1548,6 +1572,39 @@ package osudm_bench_pkg;
         idle_count = $urandom_range(idle_after_header);
     endfunction
   endclass
+
+  // counter rows that the bench's model of the counter macro writes, and the instances of that model
+
+  typedef struct {
+    int partition;
+    int bank;
+    int row;
+    logic [63:0] value;
+    bit done;
+  } counter_write;
+
+  counter_write counter_writes[$];
+  event counter_write_request;
+  string counter_hooks[$];
+
+  // the number after key in an instance path (u_part3, u_counter_ram1), or -1
+  function automatic int path_number(string path, string key);
+    for (int start = 0; start + key.len() < path.len(); start++)
+      if (path.substr(start, start + key.len() - 1) == key) begin
+        int value;
+        int position;
+        value = 0;
+        position = start + key.len();
+        if (path[position] < "0" || path[position] > "9")
+          continue;
+        while (position < path.len() && path[position] >= "0" && path[position] <= "9") begin
+          value = 10 * value + (path[position] - "0");
+          position++;
+        end
+        return value;
+      end
+    return -1;
+  endfunction
 
   // an AXI4-Lite transfer
 

@@ -2079,6 +2079,162 @@ module osudm_tb;
     finish_run();
   endtask
 
+  // counter_wrap: counts written through the SRAM models just below a carry into bit 28 or 31 or below the wrap
+
+  localparam logic [31:0] BELOW_BIT28 = 32'h0FFF_FFFE;
+  localparam logic [31:0] BELOW_BIT31 = 32'h7FFF_FFFE;
+  localparam logic [31:0] BELOW_WRAP = 32'hFFFF_FFFE;
+  localparam int WRAP_ROWS = 4;
+
+  // rows 0 and 2 are in bank 0, rows 1 and 3 in bank 1
+  function int wrap_label(int partition, int item);
+    return 256 * (item % 2) + 30 * partition + 7 * (item / 2) + 3;
+  endfunction
+
+  function void check_counter_hooks();
+    int seen[2 * PARTITIONS];
+    foreach (seen[place])
+      seen[place] = 0;
+    foreach (counter_hooks[item]) begin
+      int partition;
+      int bank;
+      partition = path_number(counter_hooks[item], "u_part");
+      bank = path_number(counter_hooks[item], "u_counter_ram");
+      if (partition < 0 || partition >= PARTITIONS || bank < 0 || bank > 1)
+        fail($sformatf("counter macro %s: no partition and bank in its path", counter_hooks[item]));
+      seen[2 * partition + bank]++;
+    end
+    foreach (seen[place])
+      if (seen[place] != 1)
+        fail($sformatf("partition %0d bank %0d: %0d of %0d counter macros have the write hook of %s, expected 1", place / 2,
+                       place % 2, seen[place], counter_hooks.size(), "tb/models/fakeram_256x64.v"));
+  endfunction
+
+  function void preload(int partition, int label, logic [31:0] frames, logic [31:0] seq_errors);
+    counter_write item;
+    item.partition = partition;
+    item.bank = label / 256;
+    item.row = label % 256;
+    item.value = {seq_errors, frames};
+    item.done = 0;
+    counter_writes.push_back(item);
+    model[partition].preload_counts(label, frames, seq_errors);
+  endfunction
+
+  // the hooks write at this falling edge, before the macros' next rising edge
+  task automatic write_counters();
+    ->counter_write_request;
+    tick();
+    foreach (counter_writes[item])
+      if (!counter_writes[item].done)
+        fail($sformatf("partition %0d: no counter macro of bank %0d took the write of row %0d", counter_writes[item].partition,
+                       counter_writes[item].bank, counter_writes[item].row));
+    counter_writes.delete();
+  endtask
+
+  function bit wrap_rows_idle(int partition);
+    for (int item = 0; item < WRAP_ROWS; item++)
+      if (model[partition].rows.exists(wrap_label(partition, item))
+          && model[partition].rows[wrap_label(partition, item)].events.size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // A row is written only when its last frame has been counted and no host request of it is open. The planned
+  // frames are sent, their headers checked, and the margin covers the write-back after the model closes the frame.
+  task automatic wait_rows_quiet();
+    longint stop;
+    stop = now + 4000;
+    for (int index = 0; index < PARTITIONS; index++)
+      while (source[index].plans.size() > 0) begin
+        if (now > stop)
+          fail($sformatf("partition %0d did not send its planned frames", index));
+        tick();
+      end
+    ticks(16);
+    for (int index = 0; index < PARTITIONS; index++)
+      while (!wrap_rows_idle(index)) begin
+        if (now > stop)
+          fail($sformatf("partition %0d: the preloaded rows did not settle: %s", index, model[index].pending_text()));
+        tick();
+      end
+    ticks(32);
+  endtask
+
+  // frames of rows 0 to count - 1 in turn, E with a sequence gap and N in sequence
+  function void plan_wrap_frames(string pattern, int count, inout int expected[PARTITIONS][WRAP_ROWS]);
+    for (int step = 0; step < pattern.len(); step++)
+      for (int index = 0; index < PARTITIONS; index++)
+        for (int item = 0; item < count; item++) begin
+          int number;
+          number = (expected[index][item] + (pattern[step] == "E" ? 3 : 0)) & 16'hFFFF;
+          plan(index, wrap_label(index, item), number);
+          expected[index][item] = (number + 1) & 16'hFFFF;
+        end
+  endfunction
+
+  function void read_snapshot(int partition, int label);
+    void'(host_read(part_address(partition, COUNT_BASE + 2 * label)));
+    void'(host_read(part_address(partition, COUNT_BASE + 2 * label + 1)));
+  endfunction
+
+  task automatic run_counter_wrap();
+    logic [31:0] starts[6][2];
+    int expected[PARTITIONS][WRAP_ROWS];
+    longint stop;
+    start_up();
+    check_counter_hooks();
+    wait_ready();
+
+    // frames and seq_errors of rows 0 to 3, then of rows 0 and 1 again, so that both counts of each bank start
+    // once at every value
+    starts = '{'{BELOW_BIT28, BELOW_BIT31}, '{BELOW_BIT31, BELOW_WRAP}, '{BELOW_WRAP, BELOW_BIT28}, '{BELOW_BIT28, BELOW_BIT28},
+               '{BELOW_BIT31, BELOW_WRAP}, '{BELOW_WRAP, BELOW_BIT31}};
+
+    // first rows preloaded after the table clear, before any traffic
+    for (int index = 0; index < PARTITIONS; index++)
+      for (int item = 0; item < WRAP_ROWS; item++) begin
+        preload(index, wrap_label(index, item), starts[item][0], starts[item][1]);
+        expected[index][item] = 0;
+      end
+    write_counters();
+    start_sources(RATE_FULL);
+
+    // frames between the planned ones have unknown labels and are dropped
+    for (int index = 0; index < PARTITIONS; index++) begin
+      source[index].unknown_percent = 100;
+      for (int item = 0; item < WRAP_ROWS; item++)
+        void'(configure(index, wrap_label(index, item), conn_of(index, item)));
+    end
+    wait_host();
+    stop = now + 6000;
+    for (int index = 0; index < PARTITIONS; index++)
+      while (model[index].delineation != SYNC) begin
+        if (now > stop)
+          fail($sformatf("partition %0d did not reach sync", index));
+        tick();
+      end
+    plan_wrap_frames("EENE", WRAP_ROWS, expected);
+    wait_rows_quiet();
+    for (int index = 0; index < PARTITIONS; index++)
+      for (int item = 0; item < WRAP_ROWS; item++)
+        read_snapshot(index, wrap_label(index, item));
+    wait_host();
+
+    // rows 0 and 1 preloaded again between host reads
+    wait_rows_quiet();
+    for (int index = 0; index < PARTITIONS; index++)
+      for (int item = 0; item < 2; item++)
+        preload(index, wrap_label(index, item), starts[WRAP_ROWS + item][0], starts[WRAP_ROWS + item][1]);
+    write_counters();
+    plan_wrap_frames("ENEE", 2, expected);
+    wait_rows_quiet();
+    for (int index = 0; index < PARTITIONS; index++)
+      for (int item = 0; item < 2; item++)
+        read_snapshot(index, wrap_label(index, item));
+    finish_run();
+  endtask
+
   initial begin
     string name;
     name = "workload";
@@ -2094,6 +2250,7 @@ module osudm_tb;
       "reset_ctrl": run_reset_ctrl();
       "reset_both": run_reset_both();
       "idle": run_idle();
+      "counter_wrap": run_counter_wrap();
       default: fail($sformatf("no run named %s", name));
     endcase
   end
