@@ -24,8 +24,12 @@ The Python model's tests run with::
 
     python3 -m pytest model/test_model.py
 
-The bench reads no data file and writes no file. It uses no DPI, does not reach inside the design and overrides no
-parameter. A watchdog ends a run that passes 400,000 cycles or stops advancing.
+The bench reads no data file and writes no file. It uses no DPI and overrides no parameter. It reaches inside the
+design only at the counter SRAMs, for the counter_wrap run. The bench's model of ``fakeram_256x64``
+(``tb/models/fakeram_256x64.v``), which the sign-off configurations give as that macro's model, writes the rows that
+the run asks for through the bench package. It takes its partition and bank from its instance path (``u_part3`` and
+``u_counter_ram1``), which holds both in the RTL, in the synthesis netlist and in the routed netlist. A watchdog ends
+a run that passes 400,000 cycles or stops advancing.
 
 Structure of the bench
 ----------------------
@@ -120,7 +124,7 @@ Every reset in the runs has exactly the minimum length of the specification unle
 core reset is held for 32 core cycles. A control reset is held until 16 ``clk_ctrl`` rising edges, counted from
 ``ctrl_phase``, have sampled it low, and for at least 32 core cycles. Where both resets stretch one control period to
 three core cycles, the control reset therefore lasts 33 core cycles. Each run starts with both resets asserted for these
-lengths. The cycle counts are those of the RTL. The nine runs take about 7 s of simulation together in Verilator.
+lengths. The cycle counts are those of the RTL. The ten runs take about 7 s of simulation together in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +205,17 @@ lengths. The cycle counts are those of the RTL. The nine runs take about 7 s of 
        phase.
      - Input link, Tag check, Compaction, Alarms and interrupts
      - 7,600
+   * - counter_wrap
+     - Counter rows written through the SRAM models, with counts 2 below a carry into bit 28 (2^28 - 2), into bit 31
+       (2^31 - 2) or below the wrap to 0 (2^32 - 2). No other run sets bit 28 or above of a count, since the design
+       writes a counter row only with zero or with its own value plus one. In every partition four rows, two in each
+       bank, are written after the table clear. Each gets four frames, three of them with a sequence gap, so that
+       ``frames`` and ``seq_errors`` pass their carries in the same frames, and is then read by ``COUNT`` and
+       ``COUNT_HIGH``. After these reads one row of each bank is written again and gets four more frames, so that both
+       counts of each bank start once from each of the three values. The bench's table rows take the written values
+       in the same cycle, and a row is written only while no frame or host request of it is open.
+     - Tables, Lookup and sequence check, Address map
+     - 4,900
 
 A frame whose header arrives in the last input word before the sources stop is looked up but never leaves. On a
 disabled connection it is dropped at the lookup and counts in ``DROPPED`` (rules 1 and 2 of Lookup and sequence check),
@@ -225,6 +240,9 @@ On the frozen RTL the runs were therefore also repeated with other seeds, all pa
    * - each of the other eight
      - none, 1, 25, 695425566 and 2035525364
      - 40 of 40
+   * - counter_wrap
+     - none, 1, 25, 695425566 and 2035525364
+     - 5 of 5
 
 Readings of the specification
 -----------------------------
@@ -399,7 +417,7 @@ The sign-off command draws mutants at both levels with::
     signoff run signoff/osudm_top.toml --only mutants --seed 2
 
 At the partition level the mutants are placed in partition 0 of the top, and at the top level in any partition. The
-mutants below survive. Each changes nothing that the ports can show, or only a bit that no run can reach.
+mutants below survive. Each changes nothing that the ports can show.
 
 .. list-table::
    :header-rows: 1
@@ -407,10 +425,6 @@ mutants below survive. Each changes nothing that the ports can show, or only a b
 
    * - Mutant
      - Reason it survives
-   * - ``ram_256x64`` port register of counter bank 1, write data bit 28 stuck at 0
-     - Bit 28 is bit 28 of a ``frames`` count. It is first set by the 2^28-th frame of one connection, which takes
-       about 2,200 million cycles at 0.1245 frames per cycle. A counter row is written only with zero (the table clear
-       and a snapshot) or with its own value plus one, so no shorter sequence sets the bit.
    * - ``host_port_core``, the term for the clear of ``spare`` inverted in the state macro enable
      - Without the change, a configuration write that sets ``enable`` from 0 to 1 writes the state row back as it was
        read, with ``spare`` cleared. With it, that write is left out, and every other configuration write writes the
@@ -418,7 +432,7 @@ mutants below survive. Each changes nothing that the ports can show, or only a b
        revision C a delivered frame sets it, and the mutant then leaves it set through an enabling write. The row
        cannot change between the read and the write, because a disabled connection's frames write no state row and
        the start and abandon rules keep every frame's write-back out of the operation. So the row holds the same value
-       either way.
+       either way. ``make mutant-proof-state-enable`` proves this for revisions A and B (see the next section).
    * - ``counters``, bit 5 of the counter address inverted for lookups, write-backs and host operations
      - The table clear is the only access left as it is, and it writes every row. Every other access uses the row
        with bit 5 inverted in the same way, so each connection keeps one row of its own and every count is the same.
@@ -434,3 +448,164 @@ mutants below survive. Each changes nothing that the ports can show, or only a b
      - The flag of the free entry is written in every cycle. It reaches a queued word only when the queue holds two
        words and the first does not leave. The queue holds two words only in the cycle in which their frame's
        decision arrives, and the first word leaves in that cycle.
+
+Survivors of release 1.1
+------------------------
+
+The mutant check of every configuration draws 30 mutants over all modules. The table gives each survivor of the draws
+in run ``release_1_1``, numbered as in the command's ``mutants/mutants.csv``, with the reason that it survives and
+whether a proof or an argument settles it. Each of the three partition draws also had one mutant that the command
+proved equivalent and replaced. Each of the three top-level draws had one mutant that the command set aside by its rule
+for a RAM's idle pins and unused reads, without proof, and redrew (mutant 12, ``enable_q`` of a state macro's port
+register in partition 7 stuck at 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 9 30 44
+
+   * - Configuration
+     - Caught
+     - Survivor
+     - Reason and status
+   * - ``osudm_part`` (A)
+     - 28 of 30
+     - 11 (``ram_256x64`` port register of counter bank 1, ``write_data_q[28]`` stuck at 0)
+     - Bit 28 of a count is set only after 2^28 frames of one connection, which no run of release 1.1 reaches. Expected
+       caught by the counter wrap run from this release; figures of the release run.
+   * -
+     -
+     - 30 (``host_port_core``, ``config_write_op && clear_spare`` inverted in ``state_enable``)
+     - Changes no output. Proved by ``make mutant-proof-state-enable``.
+   * - ``osudm_part_eco1`` (B)
+     - 28 of 30
+     - 11 and 30, as in A
+     - As in A. ``make mutant-proof-state-enable`` runs its proofs on revision B's sources as well.
+   * - ``osudm_part_eco2`` (C)
+     - 29 of 30
+     - 11, as in A
+     - As in A. Mutant 30 is caught in C by the ``eco2`` run (``eco2_rewrite_does_not_rearm``).
+   * - ``osudm_top`` (A)
+     - 30 of 30
+     - none
+     -
+   * - ``osudm_top_eco1`` (B), ``osudm_top_eco2`` (C)
+     - 29 of 30 each
+     - 2 (``delineator`` of partition 5, ``fail_failures[1]`` inverted in ``header_good ? '0 : fail_failures``)
+     - Changes no output of the delineator. Proved by ``make mutant-proof`` on revision B's delineator, which revision C
+       keeps as it is.
+
+Catches after the counter wrap run: see the release record.
+
+The state macro enable (mutant 30)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the commit of an operation, ``host_port_core`` enables the state macro of the row's bank when
+``state_write_op || (config_write_op && clear_spare)`` holds, and raises ``state_write`` for every state write and
+configuration write. The port registers in ``ram_256x34`` take the write as ``enable && write``, so a write without an
+enable does not reach the macro. An enable without a write is a read, and the macro then gives the addressed row on its
+read port in the next cycle and leaves the row as it was. The inverted term enables the macro at a commit when
+``state_write_op || !(config_write_op && clear_spare)`` holds, which changes three cases:
+
+* A configuration write that sets ``enable`` from 0 to 1 no longer writes the state row back with ``spare`` cleared.
+* Every other configuration write writes the state row back as it was read, with ``spare`` cleared.
+* The commit of a configuration read, a state read or a counter snapshot also reads the addressed state row.
+
+The mutant changes the enable of the state macros and nothing else, because ``state_write``, the row address and the
+write data do not depend on it and no other block reads it. It reaches the outputs only through the state rows and the
+state read port. In revisions A and B no write sets ``spare``. The table clear writes zeros, and host state writes and
+frame write-backs keep the bit as they read it. The row also cannot change between the read at the start of an
+operation and its commit, since a write operation starts only three cycles after the last lookup and is abandoned when
+a lookup comes before its commit. A write-back that the mutant adds or leaves out therefore writes the value that the
+row already holds. An extra read either is the same read as that of a lookup in the same cycle, or gives its data two
+cycles after the commit, in a cycle where neither the host port nor the sequence check uses that macro's read port. In
+revision C every delivered frame sets ``spare``, so with the mutant an enabling write leaves the first-frame mark
+unset, and every other configuration write, a rewrite of an enabled connection among them, clears it. The ``eco2`` run
+catches this where a ``STATE_HIGH`` read after such a rewrite returns ``spare`` as 0.
+
+``make mutant-proof-state-enable`` proves that the mutant changes no output of revisions A and B. The unit is the
+smallest whose outputs settle it: ``host_port_core``, ``sequence_check`` and both state macros with their
+``ram_256x34`` wrappers, once with the original and once with the mutated host port, under one ``lookup``
+(``tests/formal/state_enable_miter.sv``). Both copies get the same inputs, and the configuration and counter read data
+are free inputs. In every cycle the miter compares every output of the host port except its state port, the sequence
+flags and the contents of the state rows. The proof starts from zeros and one core reset, as in ``make mutant-proof``.
+
+Each state macro is replaced by a model (``tests/formal/fakeram7_256x34.sv``) that keeps one row, at an address that
+the solver chooses and then holds, and gives free data for every other row and after a cycle without enable. Both
+copies get the same data when they read the same row in the same cycle. Until some row differs between the copies,
+every read of the same row gives both the same data, and the row that differs first can be the kept one, so comparing
+the kept rows covers every row. The model replaces a row on a write, where the kit's model ORs the write into it.
+
+The rest of the partition is represented by the assumptions below. The first two are proved by the same target on the
+front of the partition (``tests/formal/lookup_timing.sv``, which wires the table clear, input register, compactor,
+aligner and delineator as in ``osudm_part`` and leaves the input words free), for the delineators of A and B. The
+third is argued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Assumption
+     - Basis
+   * - In a core reset cycle the table clear writes row 0, and once ``ready`` has risen no clear write comes before the
+       next core reset.
+     - Proved by ``lookup_timing``.
+   * - A lookup (``lookup_soon``) comes only while ``ready`` is high and at least three cycles after the previous one.
+       ``lookup_valid`` comes only in the cycle after a lookup outside a core reset, with the same bank and row.
+     - Proved by ``lookup_timing``.
+   * - ``request_write``, ``request_address`` and ``request_wdata`` hold in every cycle in which the core side of the
+       host port is not idle.
+     - Argued. The control side loads them only with a spine request. A partition gets one transfer at a time, so the
+       next request comes after the response, which the control side gives when it takes the acknowledgement, and the
+       core side is idle one core cycle after the request falls. A control reset that cuts a transfer lasts 32 core
+       cycles at least, longer than the rest of any operation.
+
+The miter is proved by k-induction (``smtbmc`` with Yices, depth 12) with lemmas that the registers of the two copies
+are equal and, in A and B, that ``spare`` is clear in the kept rows. ABC's PDR had not finished the miter after
+40 minutes. ``lookup_timing`` is proved by ABC's PDR. ``make mutant-proof-state-enable-bad`` runs the same miter with
+the same mutant on revision C, without the lemma on ``spare``, which C does not keep. That proof must fail, and it
+fails at step 8, where a delivered frame sets ``spare`` in a row and a configuration write then sets the row's
+``enable``, which clears ``spare`` in the original and leaves it set in the mutant. The target also runs
+``lookup_timing`` on a delineator whose ``lookup_valid`` also follows passes in HUNT, which must fail. On the RTL of
+release 1.1, with one thread each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Run
+     - Sources
+     - Status
+     - Time
+   * - ``lookup_timing_A``
+     - A
+     - PASS
+     - 8 s
+   * - ``lookup_timing_B``
+     - B
+     - PASS
+     - 10 s
+   * - ``state_enable_A``
+     - A, with mutant 30
+     - PASS
+     - 5 s
+   * - ``state_enable_B``
+     - B, with mutant 30
+     - PASS
+     - 5 s
+   * - ``state_enable_C`` (bad)
+     - C, with mutant 30
+     - FAIL at step 8, kept row
+     - 4 s
+   * - ``lookup_timing_hunt`` (bad)
+     - A, lookup after a hunt pass
+     - FAIL at step 263, ``lookup_valid``
+     - 46 s
+
+The delineator mutant (mutant 2 of the top level)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The survivor inverts bit 1 of ``fail_failures`` where ``header_good ? '0 : fail_failures`` takes it, in the load of
+``failures`` (line 246 of revision B's delineator). ``make mutant-proof`` makes the same change, replacing
+``fail_failures`` in that line with ``{~fail_failures[1], fail_failures[0]}``, and ``make mutant-proof-bad`` inverts
+bit 0 in its place. On the RTL of release 1.1, ``failure_bit1`` gave PASS in 1 min 34 s and ``failure_bit0`` gave FAIL
+in 1 min 21 s, as each must.
