@@ -191,6 +191,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 436.45 mW at TT (A)
+   * - `eco_third <eco_third.rst>`_
+     - ECO 1 and ECO 2 again with the points ordered by name, so that the layouts repeat across checkouts and machines; same cell counts (117, 10, 127); records renewed
+     - 0 ps (tops), +19.2 ps (B partition), +19.3 ps (C partition)
+     - 0
+     - +11.1 ps (tops), +7.3 ps (partitions)
+     - 0
+     - 0
+     - 436.42 mW at TT (B top)
    * - `function_checks <function_checks.rst>`_
      - RTL
      -

@@ -31,11 +31,11 @@ osudm_part_eco1,excepted_endpoints,8
 osudm_part_eco1,exceptions,5
 osudm_part_eco1,hold_slack_ns,0.007255
 osudm_part_eco1,period_ns,0.8888
-osudm_part_eco1,power_mw,53.8707
-osudm_part_eco1,setup_slack_ns,0.019151
+osudm_part_eco1,power_mw,53.8711
+osudm_part_eco1,setup_slack_ns,0.019155
 osudm_part_eco1,synth_cells,19361
 osudm_part_eco1,timed_endpoints,12720
-osudm_part_eco1,wire_length_um,127389
+osudm_part_eco1,wire_length_um,127398
 osudm_part_eco2,bench_cycles,12487
 osudm_part_eco2,bench_eco1_hunt_max_bytes,4783
 osudm_part_eco2,bench_eco1_hunt_max_bytes_from_failed_header,4976
@@ -51,11 +51,11 @@ osudm_part_eco2,excepted_endpoints,8
 osudm_part_eco2,exceptions,5
 osudm_part_eco2,hold_slack_ns,0.007255
 osudm_part_eco2,period_ns,0.8888
-osudm_part_eco2,power_mw,53.8758
-osudm_part_eco2,setup_slack_ns,0.019246
+osudm_part_eco2,power_mw,53.8761
+osudm_part_eco2,setup_slack_ns,0.01925
 osudm_part_eco2,synth_cells,19360
 osudm_part_eco2,timed_endpoints,12720
-osudm_part_eco2,wire_length_um,127458
+osudm_part_eco2,wire_length_um,127467
 osudm_top,bench_cycles,12487
 osudm_top,bench_frame_bytes_per_cycle,23.872
 osudm_top,bench_hunt_max_bytes,4783
@@ -90,7 +90,7 @@ osudm_top_eco1,exceptions,9
 osudm_top_eco1,hold_slack_ns,0.011118
 osudm_top_eco1,max_delays_ns,0.8888
 osudm_top_eco1,period_ns,0.8888
-osudm_top_eco1,power_mw,436.416
+osudm_top_eco1,power_mw,436.419
 osudm_top_eco1,setup_slack_ns,0
 osudm_top_eco1,synth_cells,2821
 osudm_top_eco1,timed_endpoints,11349
@@ -111,7 +111,7 @@ osudm_top_eco2,exceptions,9
 osudm_top_eco2,hold_slack_ns,0.011118
 osudm_top_eco2,max_delays_ns,0.8888
 osudm_top_eco2,period_ns,0.8888
-osudm_top_eco2,power_mw,436.456
+osudm_top_eco2,power_mw,436.459
 osudm_top_eco2,setup_slack_ns,0
 osudm_top_eco2,synth_cells,2821
 osudm_top_eco2,timed_endpoints,11349

@@ -32,6 +32,12 @@ What changed from release 1.0 (commit `3b745af`, tag `release-1.0`, run `release
 - The ECO stage patches each revision at rectification points: nets of the routed start database that take a new driver, so that the registers behind them keep their gates. Each point is proved before it is taken, and every output it reaches is proved equal to the new synthesis once the patch is built (doc/eco.rst, run `eco_second`). ECO 1 now adds 117 cells (103 and 14 hold cells; 241 in release 1.0), ECO 2 adds 10 (101), and revision C stands 127 cells from revision A's placement (342). `make eco-size` holds all three figures to 300. The RTL, the ECO RTL patches, the interface sections and the benches are those of release 1.0 (`git diff release-1.0 -- rtl tb eco/eco1_rtl.patch eco/eco2_rtl.patch` is empty).
 - The top's tree stage no longer runs `optimize_mirroring`, which mirrored a different number of cells from the same placement in two runs. Four clean builds of the top since then gave the same DEF, GDS and database, and `make checksums` writes the sums of every final layout for the run records.
 
+Since release 1.1, for release 1.1.1 (its release run follows, and the figures below are release_1_1's until then):
+
+- The bench has a tenth run, `counter_wrap`, which preloads counter rows through the counter macro's bench model at counts just below a carry into bit 28, into bit 31 and below the wrap to 0, so that the upper bits of `frames` and `seq_errors` are tested (doc/verification.rst). The sign-off configurations name that model for `fakeram_256x64`.
+- The ECO stage took the order of its rectification points from OpenDB handles, which are memory addresses, so revisions B and C came out differently on a second machine. It now sorts by name, and B and C have new layouts with the same cell counts (run `eco_third`). `make signoff` compares every final DEF and GDS with `runs/layout_checksums.txt` and fails where one differs.
+- `make mutant-proof-state-enable` proves that the state enable mutant which survives the partition draws of A and B changes no output.
+
 Open:
 
 - ECO 1 adds 103 cells and 14 hold cells against the requirements' estimate of about 50 gates, since no net of revision A carries the failed header's position or address plus one, and each of those register bits and the header wait's bits take a point of their own (about 90 cells). ECO 2's 10 cells are below its estimate of about 40.
@@ -104,7 +110,7 @@ The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so 
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (its verdict SIGNOFF PASS is the only sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, SymbiYosys (`sby`) with ABC, Verilator, Icarus Verilog, Python 3 with pytest, and Rumur for the Murphi models. The sign-off command is the project's sign-off and is used as installed. The project's own scripts cover only what it does not measure: the scan shift and the scan-input proof, the four-state simulation, the clock report, flat timing, starting utilization, the SLVT share, the IR drop of both levels added per rail, the ECO size and `[frozen]` exception checks, and one mutant proof.
+The project needs the installed sign-off command `signoff` (its verdict SIGNOFF PASS is the only sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, SymbiYosys (`sby`) with ABC, Verilator, Icarus Verilog, Python 3 with pytest, and Rumur for the Murphi models. The sign-off command is the project's sign-off and is used as installed. The project's own scripts cover only what it does not measure: the scan shift and the scan-input proof, the four-state simulation, the clock report, flat timing, starting utilization, the SLVT share, the IR drop of both levels added per rail, the ECO size and `[frozen]` exception checks, the layout checksums, and two mutant proofs.
 
 ## Use
 
@@ -126,8 +132,9 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | `make eco-size`, `make eco-size-bad`, `make eco-except-check`, `make eco-except-bad` | the cells added or moved by each ECO and by revision C against revision A, each at most 300, and the `[frozen]` exceptions against the removed cells, each also on a bad input |
 | `make eco1-top`, `make eco2-top`, `make eco1-signoff`, `make eco2-signoff` | the revision's views and top, and the sign-off command on its partition and top |
 | `make eco-paths` | the two setup paths into the state macro's `spare` write-back flop that ECO 2 changed, and the worst one through ECO 2's cells, on a revision's sign-off parasitics |
-| `make checksums`, `make checksums-bad`, `make part-image` | the sums of every final layout's DEF, GDS and database (`CHECKSUMS_REF` compares DEF and GDS with another run's), the comparison failing on a changed sum, and the picture of the signed-off partition above |
+| `make checksums`, `make checksums-bad`, `make part-image` | the sums of every final layout's DEF, GDS and database and of every ECO stage output, compared with `runs/layout_checksums.txt` (a final DEF or GDS that differs fails, other outputs that differ are listed in stage order), the comparison failing on a changed sum, and the picture of the signed-off partition above from its GDS |
 | `make mutant-proof`, `make mutant-proof-bad` | the proof that the delineator mutant which survives revision B's top-level mutant run changes no output, and the same proof failing on a mutant that does (doc/verification.rst) |
+| `make mutant-proof-state-enable`, `make mutant-proof-state-enable-bad` | the proof that the host port's state enable mutant, which survives the partition mutant runs of A and B, changes no output of A and B, with the lookup timing it assumes, and the proofs failing on revision C and on a changed delineator |
 | `make model` | the Murphi models of the host port and the table pipeline (outside CI) |
 
 `.ci/run` installs what the checks need and runs `make ci`. Each flow stage is redone only when the content of its inputs changes.
