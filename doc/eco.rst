@@ -97,7 +97,7 @@ Checks
 
 Each revision has its own sign-off configuration at both levels (``signoff/osudm_part_eco1.toml`` and the like). It includes the same locked limits as the base, with the same modes, macros, ports and allowances. The patched design files add the revision's directed ECO runs as one group each (``+test=eco1``, and for revision C also ``+test=eco2``, from ``eco/eco1_designs.patch`` and ``eco/eco2_designs.patch``), so the bench, gate-level, coverage and mutant checks run them, at a release too. The ``[frozen]`` table compares the final layout with the start database. Its exceptions are the cells that the ECO stage removed, by name: ``make eco-except`` writes them from the patch report (``5_3_eco_patch.rpt``) between the markers of the list, and ``make eco-except-check`` fails where the list and the report differ. ``make eco-except-bad`` leaves one removed cell out of a copy of the list, and the check must fail on it.
 
-Release 1.0 rebuilt the whole next-state cone of every changed register (224 and 101 new cells, 342 for revision C against revision A, ``runs/eco_first.rst``). The patches at rectification points and their sizes are in ``runs/eco_second.rst``.
+Release 1.0 rebuilt the whole next-state cone of every changed register (224 and 101 new cells, 342 for revision C against revision A, ``runs/eco_first.rst``). The patches at rectification points and their sizes are in ``runs/eco_second.rst``, and the layouts of release 1.1.1, made with the points taken in name order, in ``runs/eco_third.rst``.
 
 Repeatability
 -------------

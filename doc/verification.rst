@@ -436,6 +436,7 @@ mutants below survive. Each changes nothing that the ports can show.
    * - ``counters``, bit 5 of the counter address inverted for lookups, write-backs and host operations
      - The table clear is the only access left as it is, and it writes every row. Every other access uses the row
        with bit 5 inverted in the same way, so each connection keeps one row of its own and every count is the same.
+       Proved by ``make mutant-proof-counter-address``.
    * - ``host_port_core``, the abandon rule also applied in the done phase of an operation
      - This has an effect only where a header check that can give a lookup falls in the first cycle of the done phase
        and that cycle begins at a ``clk_ctrl`` edge, so that the control side never sees the acknowledgement. The
@@ -443,11 +444,13 @@ mutants below survive. Each changes nothing that the ports can show.
        at a ``clk_ctrl`` edge, so its first done cycle ends at one, where the acknowledgement is taken. A start after
        the table clear comes long before the first frame. Any other start follows a wait for the table and comes
        three (state and configuration) or four (counters) cycles after a header check. The next header check is at least eight cycles after that one, since a frame is 192 stream bytes,
-       so it cannot fall three cycles after the start.
+       so it cannot fall three cycles after the start. Proved by ``make mutant-proof-abandon``.
    * - ``realigner``, the last-word flag of the output queue written in every cycle
      - The flag of the free entry is written in every cycle. It reaches a queued word only when the queue holds two
        words and the first does not leave. The queue holds two words only in the cycle in which their frame's
-       decision arrives, and the first word leaves in that cycle.
+       decision arrives, and the first word leaves in that cycle. Argued, not proved: ``make mutant-proof-queue-flag``
+       proves it given that the queue never holds two words without a pop, but ABC's PDR proved that property
+       (``queue_timing``) once in 17 minutes and did not finish a second run within the target's 30 minutes.
 
 Survivors of release 1.1
 ------------------------

@@ -43,6 +43,7 @@ Open:
 - ECO 1 adds 103 cells and 14 hold cells against the requirements' estimate of about 50 gates, since no net of revision A carries the failed header's position or address plus one, and each of those register bits and the header wait's bits take a point of their own (about 90 cells). ECO 2's 10 cells are below its estimate of about 40.
 - The top's trunks differ by up to 9.4 ps at a partition's clock pins (release_1_1), within design review R10's 10 ps by only 0.6 ps; release 1.0's top had 5.3 ps.
 - Every timing figure that involves the SRAMs rests on the macros' only view, which is typical (see below).
+- The realigner's last-word flag mutant (an extra draw's survivor) is argued, not proved: `make mutant-proof-queue-flag` fails, because the proof of the queue timing that it assumes passed once in 17 minutes and then did not finish within the target's 30 minutes.
 
 The targets below are those of revision A, from run `release_1_1` (commit `c95d800`) unless the row names `top_fourth_route` (commit `ec485d7`), whose synthesis counts were not measured again; the partition's layout is the same in both. The revisions' own figures follow.
 
@@ -135,6 +136,7 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | `make checksums`, `make checksums-bad`, `make part-image` | the sums of every final layout's DEF, GDS and database and of every ECO stage output, compared with `runs/layout_checksums.txt` (a final DEF or GDS that differs fails, other outputs that differ are listed in stage order), the comparison failing on a changed sum, and the picture of the signed-off partition above from its GDS |
 | `make mutant-proof`, `make mutant-proof-bad` | the proof that the delineator mutant which survives revision B's top-level mutant run changes no output, and the same proof failing on a mutant that does (doc/verification.rst) |
 | `make mutant-proof-state-enable`, `make mutant-proof-state-enable-bad` | the proof that the host port's state enable mutant, which survives the partition mutant runs of A and B, changes no output of A and B, with the lookup timing it assumes, and the proofs failing on revision C and on a changed delineator |
+| `make mutant-proof-counter-address`, `make mutant-proof-abandon`, `make mutant-proof-queue-flag` and each with `-bad` | the proofs that the counter address and abandon mutants of the partition and top draws change no output of A, with the lookup and ready timing they assume, and the same proofs failing on mutants that do; `mutant-proof-queue-flag` proves the last-word flag mutant only given the queue timing, whose own proof did not finish within its 30-minute limit, so the target fails and is listed as open (doc/verification.rst) |
 | `make model` | the Murphi models of the host port and the table pipeline (outside CI) |
 
 `.ci/run` installs what the checks need and runs `make ci`. Each flow stage is redone only when the content of its inputs changes.
