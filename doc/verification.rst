@@ -473,8 +473,8 @@ register in partition 7 stuck at 1).
    * - ``osudm_part`` (A)
      - 28 of 30
      - 11 (``ram_256x64`` port register of counter bank 1, ``write_data_q[28]`` stuck at 0)
-     - Bit 28 of a count is set only after 2^28 frames of one connection, which no run of release 1.1 reaches. Expected
-       caught by the counter wrap run from this release; figures of the release run.
+     - Bit 28 of a count is set only after 2^28 frames of one connection, which no run of release 1.1 reached. The
+       counter wrap run catches it in every partition draw of release_1_1_1.
    * -
      -
      - 30 (``host_port_core``, ``config_write_op && clear_spare`` inverted in ``state_enable``)
@@ -497,7 +497,7 @@ register in partition 7 stuck at 1).
      - Changes no output of the delineator. Proved by ``make mutant-proof`` on revision B's delineator, which revision C
        keeps as it is.
 
-Catches after the counter wrap run: see the release record.
+In run ``release_1_1_1``, with the counter wrap run, the partition draws caught 29 of 30 (A), 29 of 30 (B) and 30 of 30 (C), the counter bank's write data bit 28 among them, and the top draws 30, 29 and 29 of 30. The survivors left are mutant 30 of the partition draws of A and B and mutant 2 of the top draws of B and C, each proved above to change no output. Control mutants were 20 of 20 in every draw.
 
 The state macro enable (mutant 30)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

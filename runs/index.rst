@@ -199,6 +199,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 436.42 mW at TT (B top)
+   * - `release_1_1_1 <release_1_1_1.rst>`_
+     - make signoff of revisions A, B and C at dc1522d, every step passed, every layout and ECO stage output equal to eco_third's: release 1.1.1
+     - 0 ps (tops, latch borrowing), +18.6 ps (A partition), +19.2 ps (B), +19.3 ps (C)
+     - 0
+     - +11.1 ps (tops), +7.3 ps (partitions)
+     - 0
+     - 0
+     - 436.45 mW at TT (A)
    * - `function_checks <function_checks.rst>`_
      - RTL
      -

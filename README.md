@@ -4,7 +4,7 @@
 
 ![signed-off partition](runs/part_signed_off.png)
 
-Revision A's `osudm_part` as signed off in runs `release_1_0` and `release_1_1` (the same layout), drawn by `make part-image` from the final GDS with the FakeRAM outlines and signal pins taken from their LEF: counter, state and configuration macros in two columns from the north edge (slate, signal pins red), placed cells (brown) and fill (dark grey) between and below them, routing coloured per pixel by the layer that is densest there against its own average (M2 blue, M3 green, M4 red, M5 amber, M6 violet), power straps in faint grey and the I/O pins in white along the north and south edges.
+Revision A's `osudm_part` as signed off in runs `release_1_0`, `release_1_1` and `release_1_1_1` (the same layout), drawn by `make part-image` from the final GDS with the FakeRAM outlines and signal pins taken from their LEF: counter, state and configuration macros in two columns from the north edge (slate, signal pins red), placed cells (brown) and fill (dark grey) between and below them, routing coloured per pixel by the layer that is densest there against its own average (M2 blue, M3 green, M4 red, M5 amber, M6 violet), power straps in faint grey and the I/O pins in white along the north and south edges.
 
 ## Status
 
@@ -16,96 +16,98 @@ The block has three revisions, each built by `make signoff` from a clean checkou
 | B | A's routed partition, by ECO 1 | three failed headers in a row (eight in A) end SYNC, and the hunt resumes at the failed header's byte plus 193 | `signoff/osudm_part_eco1.toml` | `signoff/osudm_top_eco1.toml` |
 | C | B's routed partition, by ECO 2 | a sequence number that jumps to zero on a connection's first frame after enabling is a restart, not an error | `signoff/osudm_part_eco2.toml` | `signoff/osudm_top_eco2.toml` |
 
-**Release 1.1 is commit `c95d800`.** At that commit one `make signoff` from a clean checkout (run `release_1_1`, `runs/release_1_1.rst`, 4 h 5 min) built revisions A, B and C at both levels, gave SIGNOFF PASS with `--release` on all six configurations, each comparing its figures with its record in `runs/signoff.csv`, and passed every own check of every revision. Later commits change only the README and `runs/`. The git tag `release-1.1` marks the commit (`git tag release-1.1 c95d800` where a checkout lacks it).
+**Release 1.1.1 is commit `dc1522d`.** At that commit one `make signoff` from a clean checkout (run `release_1_1_1`, `runs/release_1_1_1.rst`, 4 h 35 min) built revisions A, B and C at both levels, gave SIGNOFF PASS with `--release` on all six configurations, each comparing its figures with its record in `runs/signoff.csv`, passed every own check of every revision, and found every final DEF and GDS equal to `runs/layout_checksums.txt`. Later commits change only the README, `doc/`, `runs/` and the mutant proofs of `mk/formal.mk`, which `make signoff` does not run. The git tag `release-1.1.1` marks the commit (`git tag release-1.1.1 dc1522d` where a checkout lacks it). Release 1.1 (`c95d800`, run `release_1_1`) and release 1.0 (`3b745af`, run `release_1_0`) came before it.
 
-| Configuration | Verdict in release_1_1 |
+| Configuration | Verdict in release_1_1_1 |
 |---|---|
 | `osudm_part` (A) | SIGNOFF PASS, 29 passed, with `--release` |
 | `osudm_top` (A) | SIGNOFF PASS, 30 passed, with `--release` |
 | `osudm_part_eco1` (B), `osudm_part_eco2` (C) | SIGNOFF PASS, 30 passed each, with `--release` |
 | `osudm_top_eco1` (B), `osudm_top_eco2` (C) | SIGNOFF PASS, 30 passed each, with `--release` |
 
-Every final layout of the run has the checksums of run `eco_second` (`runs/eco_second_checksums.txt`, written by `make checksums`): revision A's partition is byte for byte the layout of release 1.0 and of run `top_fourth_route` (commit `ec485d7`), on which the ECOs are made, and the partitions of B and C are those of eco_second. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` is empty.
+Revision A's partition is byte for byte the layout of releases 1.0 and 1.1 and of run `top_fourth_route` (commit `ec485d7`), on which the ECOs are made, and A's top is that of release 1.1. The partitions of B and C are those of run `eco_third`, built the same in three checkouts. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` is empty.
 
 What changed from release 1.0 (commit `3b745af`, tag `release-1.0`, run `release_1_0`):
 
 - The ECO stage patches each revision at rectification points: nets of the routed start database that take a new driver, so that the registers behind them keep their gates. Each point is proved before it is taken, and every output it reaches is proved equal to the new synthesis once the patch is built (doc/eco.rst, run `eco_second`). ECO 1 now adds 117 cells (103 and 14 hold cells; 241 in release 1.0), ECO 2 adds 10 (101), and revision C stands 127 cells from revision A's placement (342). `make eco-size` holds all three figures to 300. The RTL, the ECO RTL patches, the interface sections and the benches are those of release 1.0 (`git diff release-1.0 -- rtl tb eco/eco1_rtl.patch eco/eco2_rtl.patch` is empty).
 - The top's tree stage no longer runs `optimize_mirroring`, which mirrored a different number of cells from the same placement in two runs. Four clean builds of the top since then gave the same DEF, GDS and database, and `make checksums` writes the sums of every final layout for the run records.
 
-Since release 1.1, for release 1.1.1 (its release run follows, and the figures below are release_1_1's until then):
+What changed from release 1.1 (commit `c95d800`, tag `release-1.1`, run `release_1_1`):
 
 - The bench has a tenth run, `counter_wrap`, which preloads counter rows through the counter macro's bench model at counts just below a carry into bit 28, into bit 31 and below the wrap to 0, so that the upper bits of `frames` and `seq_errors` are tested (doc/verification.rst). The sign-off configurations name that model for `fakeram_256x64`.
 - The ECO stage took the order of its rectification points from OpenDB handles, which are memory addresses, so revisions B and C came out differently on a second machine. It now sorts by name, and B and C have new layouts with the same cell counts (run `eco_third`). `make signoff` compares every final DEF and GDS with `runs/layout_checksums.txt` and fails where one differs.
-- `make mutant-proof-state-enable` proves that the state enable mutant which survives the partition draws of A and B changes no output.
+- With the new run every partition draw catches the counter bank's write data bit 28 stuck at 0. `make mutant-proof-state-enable` proves that the state enable mutant, the one survivor of the partition draws of A and B, changes no output, and doc/verification.rst lists every survivor as proved or argued.
+- The picture above is drawn from the signed-off GDS.
 
 Open:
 
 - ECO 1 adds 103 cells and 14 hold cells against the requirements' estimate of about 50 gates, since no net of revision A carries the failed header's position or address plus one, and each of those register bits and the header wait's bits take a point of their own (about 90 cells). ECO 2's 10 cells are below its estimate of about 40.
-- The top's trunks differ by up to 9.4 ps at a partition's clock pins (release_1_1), within design review R10's 10 ps by only 0.6 ps; release 1.0's top had 5.3 ps.
+- The top's trunks differ by up to 9.4 ps at a partition's clock pins (release_1_1_1), within design review R10's 10 ps by only 0.6 ps; release 1.0's top had 5.3 ps.
 - Every timing figure that involves the SRAMs rests on the macros' only view, which is typical (see below).
+- The ECO layouts were shown to repeat in three checkouts on one machine, with different paths, build folders and environments. A build on a second machine is the real test of the fix.
 - The realigner's last-word flag mutant (an extra draw's survivor) is argued, not proved: `make mutant-proof-queue-flag` fails, because the proof of the queue timing that it assumes passed once in 17 minutes and then did not finish within the target's 30 minutes.
 
-The targets below are those of revision A, from run `release_1_1` (commit `c95d800`) unless the row names `top_fourth_route` (commit `ec485d7`), whose synthesis counts were not measured again; the partition's layout is the same in both. The revisions' own figures follow.
+The targets below are those of revision A, from run `release_1_1_1` (commit `dc1522d`) unless the row names `top_fourth_route` (commit `ec485d7`), whose synthesis counts were not measured again; the partition's layout is the same in both. The revisions' own figures follow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput, lowest partition | at least 23.8 bytes a cycle | 23.872 | bench `workload`, release_1_1 |
-| latency, worst frame | at most 13 cycles | 9 | bench `workload`, `latency`, release_1_1 |
-| hunt, any of 192 positions | found within 4,800 stream bytes | 4,783 | bench `hunt`, release_1_1 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 (top), 28 of 30 and 20 of 20 (partition) | signoff `mutants`, release_1_1 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `coverage`, release_1_1 |
+| throughput, lowest partition | at least 23.8 bytes a cycle | 23.872 | bench `workload`, release_1_1_1 |
+| latency, worst frame | at most 13 cycles | 9 | bench `workload`, `latency`, release_1_1_1 |
+| hunt, any of 192 positions | found within 4,800 stream bytes | 4,783 | bench `hunt`, release_1_1_1 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 (top), 29 of 30 and 20 of 20 (partition) | signoff `mutants`, release_1_1_1 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `coverage`, release_1_1_1 |
 | partition cells | 26,000 estimated, 19,500 planned after the first synthesis, at most 39,000 | 19,458 at the first synthesis, 17,696 logic cells signed off | runs/synthesis.rst, top_fourth_route |
 | top cells of its own | 12,000 estimated, 2,850 planned after the first synthesis, at most 5,700 | 2,817 at the first synthesis, 2,670 logic cells signed off | runs/synthesis.rst, top_fourth_route |
-| die area, partition | at most 11,472 um2 | 11,471.5 um2 (75.6 x 151.74 um) | release_1_1 |
-| die area, top | at most 120,506 um2 | 120,505.7 um2 (717.552 x 167.94 um) | release_1_1 |
-| partition starting utilization | 46% | 46.16% | `make util-part`, release_1_1 |
-| partition setup at SS, routed | 0 or better | +18.6 ps | release_1_1 |
-| partition hold at FF, routed | 0 or better | +7.3 ps | release_1_1 |
-| partition slew | at most 320 ps | 237.3 ps at SS, 221.4 ps at FF | `make slew-part`, release_1_1 |
-| position loop setup at SS | at least 89 ps | +281.3 ps | `make paths-part`, release_1_1 |
-| partition DRC, LVS (traced) | none beyond a stock block's | 0, 0 | release_1_1 |
-| partition IR drop, static | 2% of the 3% per rail | 0.631% | release_1_1 |
-| SLVT share, partition | at most 35% | 0.04% | `make slvt-part`, release_1_1 |
-| partition tree, insertion and skew at SS | 595 ps, 100 ps | 191.4 ps, 26.4 ps | `make clock-part`, release_1_1 |
-| partition control against core tree | within 20 ps | -1.4 ps at SS, -5.5 ps at FF | `make clock-part`, release_1_1 |
-| scan chains, partition | 8 chains, every scan flop | 8 chains, 2,895 of 2,895 | `make scan-part`, release_1_1 |
-| block insertion delay, `clk_core` at SS | at most 595 ps | 573.4 ps | `make clock-top`, release_1_1 |
-| block skew, `clk_core` at SS | at most 100 ps | 75.1 ps | `make clock-top`, release_1_1 |
-| block insertion delay, `clk_ctrl` at SS | at most 714 ps | 544.5 ps | `make clock-top`, release_1_1 |
-| block skew, `clk_ctrl` at SS | at most 100 ps | 42.6 ps | `make clock-top`, release_1_1 |
-| trunks at each partition (design review R10) | within 10 ps | -9.3 to +6.2 ps at SS, -9.4 to +5.9 ps at FF | `make clock-top`, release_1_1 |
-| top registers against partition registers (R7) | one mean arrival | within 6.8 ps (`clk_core` -5.8 ps at SS, -6.8 ps at FF) | `make clock-top`, release_1_1 |
-| top setup at SS, hold at FF | 0 or better | 0 ps (latch borrowing into the lockup latches), +11.1 ps | release_1_1 |
-| top IR drop, static | 1% of the 3% per rail | 0.672% | release_1_1 |
-| IR drop of both levels, VDD | at most 3% | 0.631% + 0.672% = 1.304% | `make ir-sum`, release_1_1 |
-| scan chains, whole block | 8 chains, every scan flop | 8 chains, 24,077 of 24,077 | `make scan-top`, release_1_1 |
-| SLVT share, whole block | at most 35% | 0.09% | `make slvt-top`, release_1_1 |
-| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing) and +32.6 ps top to partition, hold +7.3 ps at FF within a partition and +23.7 ps partition to top | `make flat-timing`, release_1_1 |
-| power at TT | | 436.45 mW | release_1_1 |
+| die area, partition | at most 11,472 um2 | 11,471.5 um2 (75.6 x 151.74 um) | release_1_1_1 |
+| die area, top | at most 120,506 um2 | 120,505.7 um2 (717.552 x 167.94 um) | release_1_1_1 |
+| partition starting utilization | 46% | 46.16% | `make util-part`, release_1_1_1 |
+| partition setup at SS, routed | 0 or better | +18.6 ps | release_1_1_1 |
+| partition hold at FF, routed | 0 or better | +7.3 ps | release_1_1_1 |
+| partition slew | at most 320 ps | 237.3 ps at SS, 221.4 ps at FF | `make slew-part`, release_1_1_1 |
+| position loop setup at SS | at least 89 ps | +281.3 ps | `make paths-part`, release_1_1_1 |
+| partition DRC, LVS (traced) | none beyond a stock block's | 0, 0 | release_1_1_1 |
+| partition IR drop, static | 2% of the 3% per rail | 0.631% | release_1_1_1 |
+| SLVT share, partition | at most 35% | 0.04% | `make slvt-part`, release_1_1_1 |
+| partition tree, insertion and skew at SS | 595 ps, 100 ps | 191.4 ps, 26.4 ps | `make clock-part`, release_1_1_1 |
+| partition control against core tree | within 20 ps | -1.4 ps at SS, -5.5 ps at FF | `make clock-part`, release_1_1_1 |
+| scan chains, partition | 8 chains, every scan flop | 8 chains, 2,895 of 2,895 | `make scan-part`, release_1_1_1 |
+| block insertion delay, `clk_core` at SS | at most 595 ps | 573.4 ps | `make clock-top`, release_1_1_1 |
+| block skew, `clk_core` at SS | at most 100 ps | 75.1 ps | `make clock-top`, release_1_1_1 |
+| block insertion delay, `clk_ctrl` at SS | at most 714 ps | 544.5 ps | `make clock-top`, release_1_1_1 |
+| block skew, `clk_ctrl` at SS | at most 100 ps | 42.6 ps | `make clock-top`, release_1_1_1 |
+| trunks at each partition (design review R10) | within 10 ps | -9.3 to +6.2 ps at SS, -9.4 to +5.9 ps at FF | `make clock-top`, release_1_1_1 |
+| top registers against partition registers (R7) | one mean arrival | within 6.8 ps (`clk_core` -5.8 ps at SS, -6.8 ps at FF) | `make clock-top`, release_1_1_1 |
+| top setup at SS, hold at FF | 0 or better | 0 ps (latch borrowing into the lockup latches), +11.1 ps | release_1_1_1 |
+| top IR drop, static | 1% of the 3% per rail | 0.672% | release_1_1_1 |
+| IR drop of both levels, VDD | at most 3% | 0.631% + 0.672% = 1.304% | `make ir-sum`, release_1_1_1 |
+| scan chains, whole block | 8 chains, every scan flop | 8 chains, 24,077 of 24,077 | `make scan-top`, release_1_1_1 |
+| SLVT share, whole block | at most 35% | 0.09% | `make slvt-top`, release_1_1_1 |
+| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing) and +32.6 ps top to partition, hold +7.3 ps at FF within a partition and +23.7 ps partition to top | `make flat-timing`, release_1_1_1 |
+| power at TT | | 436.45 mW | release_1_1_1 |
 
-Revisions B and C, from run `release_1_1` (commit `c95d800`), whose ECO layouts are byte for byte those of `eco_second` (`runs/eco_second.rst` gives the rectification points and the pictures; `runs/release_1_0.rst` the figures of release 1.0's larger patches):
+Revisions B and C, from run `release_1_1_1` (commit `dc1522d`), whose ECO layouts are byte for byte those of `eco_third` (`runs/eco_third.rst` gives the pictures, `runs/eco_second.rst` the rectification points, taken there in another order, and `runs/release_1_0.rst` the figures of release 1.0's larger patches):
 
 | Target | Specification | Revision B | Revision C | Run |
 |---|---|---|---|---|
-| cells added or moved by the ECO | at most 300 | 117 added (103 and 14 hold cells), 0 moved (112 removed) | 10 added, 0 moved (2 removed) | `make eco-size`, release_1_1 |
-| revision C against revision A | at most 300 | | 127 added, 0 moved (114 removed) | `make eco-size`, release_1_1 |
-| rectification points | | 27 for 40 changed registers, 5 constants for removed ones | 3 for 6 changed registers | `5_3_eco_patch.rpt`, eco_second |
-| equivalence to the changed RTL | proved | `equiv` PASS | `equiv` PASS | release_1_1 |
-| base kept (ports, pins, outline, placement, tree) | `frozen` | PASS, 112 listed removals, 6 of them flops | PASS, 2 listed removals | release_1_1 |
-| flops added, removed | new flops on existing leaves and chains | none added; 6 removed, all from chain 7 | none | eco_second |
-| position loop setup at SS | at least 89 ps | +136.5 ps | +136.5 ps | `make paths-part`, release_1_1 |
-| partition setup at SS, hold at FF | 0 or better | +19.2 ps, +7.3 ps | +19.2 ps, +7.3 ps | release_1_1 |
-| worst partition register path at SS | 0 or better | +100.0 ps | +99.9 ps (in the realigner, as in A) | `make paths-part`, release_1_1 |
-| state macro read and `data_bank` to the `spare` write-back flop | 0 or better | +115.0 ps, +118.5 ps | +114.4 ps, +117.8 ps (no ECO cell on either; +268.1 ps through ECO 2's cells) | `make eco-paths`, release_1_1 |
-| top setup at SS, hold at FF | 0 or better | 0 ps (latch borrowing, as in A), +11.1 ps | 0 ps, +11.1 ps | release_1_1 |
-| partition tree, insertion and skew at SS | 595 ps, 100 ps | 191.4 ps, 26.4 ps | 191.4 ps, 26.4 ps | `make clock-part`, release_1_1 |
-| block `clk_core` insertion and skew at SS | 595 ps, 100 ps | 573.4 ps, 75.1 ps | 573.4 ps, 75.1 ps | `make clock-top`, release_1_1 |
-| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing), +33.1 ps top to partition, +100.1 ps within a partition; hold +7.3 ps within a partition, +23.7 ps partition to top | setup 0 ps, +32.4 ps, +100.0 ps; hold +7.3 ps, +23.7 ps | `make flat-timing`, release_1_1 |
-| IR drop of both levels, VDD | at most 3% | 0.631% + 0.672% = 1.304% | 1.304% | `make ir-sum`, release_1_1 |
-| scan chains, partition and block | every scan flop | 2,889 of 2,889, 24,029 of 24,029 | the same | `make scan-part`, `make scan-top`, release_1_1 |
-| SLVT share, partition | at most 35% | 0.04% | 0.04% | `make slvt-part`, release_1_1 |
-| mutants caught, partition and top | 26 of 30, and 14 of 20 in control | 28 and 29 of 30, 20 of 20 | 29 and 29 of 30, 20 of 20 | signoff `mutants`, release_1_1 |
-| power at TT, partition and top | | 53.87 mW, 436.42 mW | 53.88 mW, 436.46 mW | release_1_1 |
+| cells added or moved by the ECO | at most 300 | 117 added (103 and 14 hold cells), 0 moved (112 removed) | 10 added, 0 moved (2 removed) | `make eco-size`, release_1_1_1 |
+| revision C against revision A | at most 300 | | 127 added, 0 moved (114 removed) | `make eco-size`, release_1_1_1 |
+| rectification points | | 27 for 40 changed registers, 5 constants for removed ones | 3 for 6 changed registers | `5_3_eco_patch.rpt`, eco_third |
+| equivalence to the changed RTL | proved | `equiv` PASS | `equiv` PASS | release_1_1_1 |
+| base kept (ports, pins, outline, placement, tree) | `frozen` | PASS, 112 listed removals, 6 of them flops | PASS, 2 listed removals | release_1_1_1 |
+| flops added, removed | new flops on existing leaves and chains | none added; 6 removed, all from chain 7 | none | eco_third |
+| position loop setup at SS | at least 89 ps | +131.8 ps | +131.8 ps | `make paths-part`, release_1_1_1 |
+| partition setup at SS, hold at FF | 0 or better | +19.2 ps, +7.3 ps | +19.3 ps, +7.3 ps | release_1_1_1 |
+| worst partition register path at SS | 0 or better | +99.9 ps | +99.9 ps (in the realigner, as in A) | `make paths-part`, release_1_1_1 |
+| state macro read and `data_bank` to the `spare` write-back flop | 0 or better | +115.0 ps, +119.9 ps | +114.0 ps, +118.5 ps (no ECO cell on either; +270.7 ps through ECO 2's cells) | `make eco-paths`, release_1_1_1 |
+| top setup at SS, hold at FF | 0 or better | 0 ps (latch borrowing, as in A), +11.1 ps | 0 ps, +11.1 ps | release_1_1_1 |
+| partition tree, insertion and skew at SS | 595 ps, 100 ps | 191.4 ps, 26.4 ps | 191.4 ps, 26.4 ps | `make clock-part`, release_1_1_1 |
+| block `clk_core` insertion and skew at SS | 595 ps, 100 ps | 573.4 ps, 75.1 ps | 573.4 ps, 75.1 ps | `make clock-top`, release_1_1_1 |
+| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing), +33.1 ps top to partition, +100.0 ps within a partition; hold +7.3 ps within a partition, +23.7 ps partition to top | setup 0 ps, +33.1 ps, +100.0 ps; hold +7.3 ps, +23.7 ps | `make flat-timing`, release_1_1_1 |
+| IR drop of both levels, VDD | at most 3% | 0.631% + 0.672% = 1.304% | 1.304% | `make ir-sum`, release_1_1_1 |
+| scan chains, partition and block | every scan flop | 2,889 of 2,889, 24,029 of 24,029 | the same | `make scan-part`, `make scan-top`, release_1_1_1 |
+| SLVT share, partition | at most 35% | 0.04% | 0.04% | `make slvt-part`, release_1_1_1 |
+| mutants caught, partition and top | 26 of 30, and 14 of 20 in control | 29 and 29 of 30, 20 of 20 | 30 and 29 of 30, 20 of 20 | signoff `mutants`, release_1_1_1 |
+| power at TT, partition and top | | 53.87 mW, 436.42 mW | 53.88 mW, 436.46 mW | release_1_1_1 |
 
 The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so every figure that rests on them is an estimate.
 
@@ -118,7 +120,7 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the model's tests, the four-state runs (and the runs that must fail), the testbench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with the floorplan check, `signoff run --early` on the placed partition and the top's netlist, and the ECO benches (`make eco-bench`) |
-| `make signoff` | revisions A, B and C from a clean checkout to GDS at both levels, the sign-off command on each of the six configurations with `--release`, which compares every figure with its record in `runs/signoff.csv`, and every own check of each revision, in three lanes side by side; 4 h 5 min on 15 cores in release_1_1, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=top` judges one level again |
+| `make signoff` | revisions A, B and C from a clean checkout to GDS at both levels, the sign-off command on each of the six configurations with `--release`, which compares every figure with its record in `runs/signoff.csv`, and every own check of each revision, in three lanes side by side; 4 h 35 min on 15 cores in release_1_1_1, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=top` judges one level again |
 | `make final-part` | the partition through placement, clock trees, routing and the final database and GDS in `build/osudm_part/` |
 | `make handoff` | the hand-off views of every revision and level in `build/handoff/<revision>/<level>/`, `make handoff-diff` to compare them file by file, and `make handoff-arcs` to report how far the Liberty arcs and areas of B and C move against A's (doc/integration.rst) |
 | `make final-top` | the top from its netlist to GDS, with the partition from its views |
