@@ -8,13 +8,16 @@ LEVELS := osudm_part osudm_top
 include flow.mk
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: all ci ci-function ci-flow-part ci-flow-top test model model-test function early-part early-top floorplan-check
+.PHONY: all ci ci-function ci-flow-part ci-flow-top ci-grade test model model-test function early-part early-top floorplan-check
+
+PART_TOML ?= signoff/osudm_part.toml
+TOP_TOML ?= signoff/osudm_top.toml
 
 all: place-part
 
 # checks that run on every landing; the function checks and the flow run side by side
 ci:
-	$(MAKE) -j 3 ci-function ci-flow-part ci-flow-top
+	$(MAKE) -j 4 ci-function ci-flow-part ci-flow-top ci-grade
 	$(MAKE) eco-bench
 
 ci-function: model-test function fourstate fourstate-bad
@@ -22,6 +25,12 @@ ci-function: model-test function fourstate fourstate-bad
 ci-flow-part: floorplan-check early-part
 
 ci-flow-top: early-top
+
+# the 1.25 GHz grade: its bench at the grade's period, and its partition through global placement
+ci-grade: grade-designs
+	$(SIGNOFF) run signoff/osudm_part_1250.toml --only lock,design,bench -j 2 --out build/signoff/ci_part_1250
+	$(SIGNOFF) run signoff/osudm_top_1250.toml --only lock,design,bench -j 2 --out build/signoff/ci_top_1250
+	$(MAKE) --no-print-directory ci-flow-part-1250
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -34,10 +43,10 @@ floorplan-check: gpl-part
 	openroad -exit -no_init -python scripts/check_floorplan.py $(PART_GPL_ODB)
 
 early-part: gpl-part
-	$(SIGNOFF) run signoff/osudm_part.toml --early $(PART_GPL_ODB)
+	$(SIGNOFF) run $(PART_TOML) --early $(PART_GPL_ODB)
 
 early-top: synth-top
-	$(SIGNOFF) run signoff/osudm_top.toml --early build/osudm_top/1_synth.v
+	$(SIGNOFF) run $(TOP_TOML) --early $(TOP_BUILD)/1_synth.v
 
 # murphi models of the host accesses, outside ci
 model:

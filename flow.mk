@@ -6,6 +6,14 @@ FLOW_THREADS = 8
 PART_BUILD ?= build/osudm_part
 TOP_BUILD ?= build/osudm_top
 
+# a speed grade names its own flow settings and mode constraints, which include the base ones
+PART_FLOW ?= osudm_part
+TOP_FLOW ?= osudm_top
+CONSTRAINTS ?= constraints
+flow_configs = $(sort flow/$(1)/config.mk flow/$(2)/config.mk)
+flow_osudm_part = $(PART_FLOW)
+flow_osudm_top = $(TOP_FLOW)
+
 design_list = $(shell $(PYTHON) -c 'import json, os, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []) if os.path.exists(sys.argv[1]) else "")' $(1) $(2))
 PART_FILES ?= $(call design_list,designs/osudm_part.json,files)
 TOP_FILES ?= $(call design_list,designs/osudm_top.json,files)
@@ -22,32 +30,36 @@ STAGE = $(PYTHON) scripts/stage_hash.py
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	CONSTRAINTS_ROOT=$(abspath $(CONSTRAINTS)) \
 	WORK_HOME=$(abspath $(2)) \
 	LEVEL_DIR=$(abspath $(2)) \
 	PROJECT_ROOT=$(PROJECT_ROOT) \
 	NUM_CORES=$(FLOW_THREADS)
 
-orfs_part = $(call orfs,osudm_part,$(PART_BUILD)) \
+orfs_part = $(call orfs,$(PART_FLOW),$(PART_BUILD)) \
 	PART_FILES="$(abspath $(PART_FILES))" \
 	VERILOG_INCLUDE_DIRS="$(abspath $(PART_INCLUDES))"
 
-orfs_top = $(call orfs,osudm_top,$(TOP_BUILD)) \
+orfs_top = $(call orfs,$(TOP_FLOW),$(TOP_BUILD)) \
 	TOP_FILES="$(abspath $(TOP_FILES))" \
 	VERILOG_INCLUDE_DIRS="$(abspath $(TOP_INCLUDES))"
 
 PART_GPL_ODB = $(PART_BUILD)/3_2_scan_stitch.odb
 PART_PLACED_ODB = $(PART_BUILD)/3_3_detail_place.odb
 
-PART_SDC = constraints/osudm_part/func.sdc constraints/osudm_part/shift.sdc constraints/osudm_part/common.sdc \
-	constraints/osudm_part/clock_drive.tcl
-TOP_SDC = constraints/osudm_top/func.sdc constraints/osudm_top/shift.sdc constraints/osudm_top/common.sdc
+mode_constraints = $(addprefix $(CONSTRAINTS)/$(1)/,grade.tcl func.sdc shift.sdc) \
+	$(addprefix constraints/$(1)/,func_mode.sdc shift_mode.sdc common.sdc)
+PART_SDC = $(call mode_constraints,osudm_part) constraints/osudm_part/clock_drive.tcl
+TOP_SDC = $(call mode_constraints,osudm_top)
+PART_CONFIGS = $(call flow_configs,osudm_part,$(PART_FLOW))
+TOP_CONFIGS = $(call flow_configs,osudm_top,$(TOP_FLOW))
 
 # synthesis
 # ORFS judges its steps by file dates, so its synthesis is cleaned first whenever the stamp calls for a run
 define synthesis
 	@test -n "$(4)" || { echo "$(1): no RTL file list (designs/$(1).json)"; exit 1; }
 	@$(STAGE) --name $(1)/1_synth --stamp $(2)/1_synth.hash --output $(2)/1_synth.v \
-	  --input $(4) flow/$(1)/config.mk $(5) \
+	  --input $(4) $(7) $(5) \
 	  --setting "DONT_USE_CELLS=$(SYNTH_DONT_USE)" --setting "THREADS=$(FLOW_THREADS)" \
 	  --tool yosys --tool openroad -- \
 	  bash -c '$(3) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth && $(3) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(6) && \
@@ -58,14 +70,14 @@ endef
 
 .PHONY: synth-part synth-top
 synth-part:
-	$(call synthesis,osudm_part,$(PART_BUILD),$(orfs_part),$(PART_FILES),$(PART_SDC),synth)
+	$(call synthesis,osudm_part,$(PART_BUILD),$(orfs_part),$(PART_FILES),$(PART_SDC),synth,$(PART_CONFIGS))
 
 # the top stops at the netlist until the partition has an abstract for its database
 synth-top:
-	$(call synthesis,osudm_top,$(TOP_BUILD),$(orfs_top),$(TOP_FILES),$(TOP_SDC),$(abspath $(TOP_BUILD))/results/asap7/osudm_top/base/1_2_yosys.v)
+	$(call synthesis,osudm_top,$(TOP_BUILD),$(orfs_top),$(TOP_FILES),$(TOP_SDC),$(abspath $(TOP_BUILD))/results/asap7/osudm_top/base/1_2_yosys.v,$(TOP_CONFIGS))
 
 # partition stages, each reading the previous one's database
-PART_STAGE_INPUTS = flow/scripts/open.tcl flow/scripts/layout_image.py flow/osudm_part/config.mk $(PART_SDC)
+PART_STAGE_INPUTS = flow/scripts/open.tcl flow/scripts/layout_image.py $(PART_CONFIGS) $(PART_SDC)
 
 define part_stage
 	@$(STAGE) --name osudm_part/$(1) --stamp $(PART_BUILD)/$(1).hash --output $(PART_BUILD)/$(1).$(4) \
@@ -107,7 +119,7 @@ final-part: route-part
 # top stages, with the partition read from its hand-off views
 PART_VIEWS ?= build/handoff/A/osudm_part
 PART_VIEW_FILES = $(addprefix $(PART_VIEWS)/,osudm_part.lef osudm_part_SS.lib osudm_part_FF.lib osudm_part.gds)
-TOP_STAGE_INPUTS = flow/scripts/open.tcl flow/scripts/top_open.tcl flow/scripts/layout_image.py flow/osudm_top/config.mk $(TOP_SDC) $(PART_VIEW_FILES)
+TOP_STAGE_INPUTS = flow/scripts/open.tcl flow/scripts/top_open.tcl flow/scripts/layout_image.py $(TOP_CONFIGS) $(TOP_SDC) $(PART_VIEW_FILES)
 
 define top_stage
 	@$(STAGE) --name osudm_top/$(1) --stamp $(TOP_BUILD)/$(1).hash --output $(TOP_BUILD)/$(1).$(4) \

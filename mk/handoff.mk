@@ -1,6 +1,6 @@
 # every revision and level in a folder of its own: build/handoff/A/osudm_part, build/handoff/B/osudm_top, ...
 HANDOFF_ROOT = build/handoff
-HANDOFF_HOME = $(HANDOFF_ROOT)/A
+HANDOFF_HOME ?= $(HANDOFF_ROOT)/A
 HANDOFF_PART = $(HANDOFF_HOME)/osudm_part
 HANDOFF_TOP = $(HANDOFF_HOME)/osudm_top
 HANDOFF_CORNERS = SS TT FF
@@ -16,7 +16,8 @@ handoff_blocks_osudm_top = $(abspath $(PART_VIEWS))/osudm_part_$(1).lib
 
 # one OpenROAD thread a session, so that the three corners can run side by side under make -j 3
 handoff_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(flow_$(1))/config.mk \
+	CONSTRAINTS_ROOT=$(abspath $(CONSTRAINTS)) \
 	WORK_HOME=$(abspath $(HANDOFF_HOME)/work/$(1)) \
 	PROJECT_ROOT=$(PROJECT_ROOT) \
 	NUM_CORES=1 \
@@ -51,17 +52,17 @@ $(HANDOFF_PART)/osudm_part.lef $(HANDOFF_PART)/osudm_part.v $(HANDOFF_CORNERS:%=
 
 # timing views, a session for each corner
 $(HANDOFF_PART)/osudm_part_%.lib: $(HANDOFF_PART)/osudm_part_%.spef flow/scripts/handoff_timing.tcl \
-		constraints/osudm_part/func.sdc constraints/osudm_part/common.sdc scripts/sort_liberty_arcs.py
+		$(PART_SDC) scripts/sort_liberty_arcs.py
 	$(call handoff_session,osudm_part,$(PART_FINAL_ODB),handoff_timing,timing_$*,HANDOFF_CORNER=$* \
-	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/osudm_part/func.sdc) || \
+	  HANDOFF_SDC=$(abspath $(CONSTRAINTS))/osudm_part/func.sdc) || \
 	  { rm -f $@; exit 1; }
 	$(PYTHON) scripts/sort_liberty_arcs.py $@ || { rm -f $@; exit 1; }
 
 # constraints of each mode, with the port budgets' reference registers written out
 $(HANDOFF_PART)/osudm_part_%.sdc: $(HANDOFF_PART)/osudm_part_SS.spef flow/scripts/handoff_sdc.tcl \
-		constraints/osudm_part/%.sdc constraints/osudm_part/common.sdc
+		$(PART_SDC)
 	$(call handoff_session,osudm_part,$(PART_FINAL_ODB),handoff_sdc,sdc_$*,HANDOFF_MODE=$* \
-	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/osudm_part/$*.sdc) || \
+	  HANDOFF_SDC=$(abspath $(CONSTRAINTS))/osudm_part/$*.sdc) || \
 	  { rm -f $@; exit 1; }
 
 $(HANDOFF_PART)/views.rpt: $(HANDOFF_CORNERS:%=$(HANDOFF_PART)/osudm_part_%.lib) scripts/check_views.py
@@ -92,17 +93,17 @@ $(HANDOFF_TOP)/osudm_top.lef $(HANDOFF_TOP)/osudm_top.v $(HANDOFF_CORNERS:%=$(HA
 	  { rm -f $(HANDOFF_TOP)/osudm_top.lef $(HANDOFF_TOP)/osudm_top.v $(HANDOFF_TOP)/osudm_top_*.spef; exit 1; }
 
 $(HANDOFF_TOP)/osudm_top_%.lib: $(HANDOFF_TOP)/osudm_top_%.spef $(PART_VIEWS)/osudm_part_%.lib \
-		flow/scripts/handoff_timing.tcl constraints/osudm_top/func.sdc constraints/osudm_top/common.sdc \
+		flow/scripts/handoff_timing.tcl $(TOP_SDC) \
 		scripts/sort_liberty_arcs.py
 	$(call handoff_session,osudm_top,$(TOP_FINAL_ODB),handoff_timing,timing_$*,HANDOFF_CORNER=$* \
-	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/osudm_top/func.sdc) || \
+	  HANDOFF_SDC=$(abspath $(CONSTRAINTS))/osudm_top/func.sdc) || \
 	  { rm -f $@; exit 1; }
 	$(PYTHON) scripts/sort_liberty_arcs.py $@ || { rm -f $@; exit 1; }
 
 $(HANDOFF_TOP)/osudm_top_%.sdc: $(HANDOFF_TOP)/osudm_top_SS.spef $(PART_VIEWS)/osudm_part_SS.lib $(PART_VIEWS)/osudm_part_FF.lib \
-		flow/scripts/handoff_sdc.tcl constraints/osudm_top/%.sdc constraints/osudm_top/common.sdc
+		flow/scripts/handoff_sdc.tcl $(TOP_SDC)
 	$(call handoff_session,osudm_top,$(TOP_FINAL_ODB),handoff_sdc,sdc_$*,HANDOFF_MODE=$* \
-	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/osudm_top/$*.sdc) || \
+	  HANDOFF_SDC=$(abspath $(CONSTRAINTS))/osudm_top/$*.sdc) || \
 	  { rm -f $@; exit 1; }
 
 # the top's netlist instantiates the partition, whose netlist comes from the partition's views

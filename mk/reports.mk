@@ -70,9 +70,9 @@ ir-sum-bad:
 # the nets with the least slew margin at SS and FF, on the sign-off parasitics
 SLEW_NETS = 10
 slew_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/osudm_part/config.mk WORK_HOME=$(abspath $(REPORTS)/slew_work) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(PART_FLOW)/config.mk WORK_HOME=$(abspath $(REPORTS)/slew_work) \
 	PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=1 SLEW_CORNER=$(1) SLEW_ODB=$(abspath $(PART_FINAL_ODB)) \
-	SLEW_SPEF=$(abspath $(PART_SIGNOFF))/parasitics/$(1).spef SLEW_SDC=$(PROJECT_ROOT)/constraints/osudm_part/func.sdc \
+	SLEW_SPEF=$(abspath $(PART_SIGNOFF))/parasitics/$(1).spef SLEW_SDC=$(abspath $(CONSTRAINTS))/osudm_part/func.sdc \
 	SLEW_NETS=$(SLEW_NETS) SLEW_REPORT=$(abspath $(REPORTS))/slew_part_$(1).txt \
 	run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/slew_margins.tcl RUN_LOG_NAME_STEM=slew_$(1)
 
@@ -85,9 +85,9 @@ slew-part:
 # the worst setup endpoints at SS of each level, on the sign-off parasitics
 PATHS_COUNT = 5
 paths_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(abspath $(REPORTS)/paths_work) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(flow_$(1))/config.mk WORK_HOME=$(abspath $(REPORTS)/paths_work) \
 	PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=1 PATHS_ODB=$(abspath $(2)) PATHS_SPEF=$(abspath $(3))/parasitics/SS.spef \
-	PATHS_SDC=$(PROJECT_ROOT)/constraints/$(1)/func.sdc PATHS_BLOCK_LIBS="$(4)" PATHS_COUNT=$(PATHS_COUNT) \
+	PATHS_SDC=$(abspath $(CONSTRAINTS))/$(1)/func.sdc PATHS_BLOCK_LIBS="$(4)" PATHS_COUNT=$(PATHS_COUNT) \
 	PATHS_REPORT=$(abspath $(REPORTS))/paths_$(1).txt \
 	run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/setup_paths.tcl RUN_LOG_NAME_STEM=paths_$(1)
 
@@ -106,8 +106,8 @@ paths-top:
 eco-paths:
 	mkdir -p $(REPORTS)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/osudm_part/config.mk WORK_HOME=$(abspath $(REPORTS)/paths_work) \
+	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(PART_FLOW)/config.mk WORK_HOME=$(abspath $(REPORTS)/paths_work) \
 	  PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=1 PATHS_ODB=$(abspath $(PART_FINAL_ODB)) \
 	  PATHS_SPEF=$(abspath $(PART_SIGNOFF))/parasitics/SS.spef \
-	  PATHS_SDC=$(PROJECT_ROOT)/constraints/osudm_part/func.sdc PATHS_REPORT=$(abspath $(REPORTS))/eco_paths.txt \
+	  PATHS_SDC=$(abspath $(CONSTRAINTS))/osudm_part/func.sdc PATHS_REPORT=$(abspath $(REPORTS))/eco_paths.txt \
 	  run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths

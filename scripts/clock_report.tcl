@@ -128,7 +128,7 @@ proc set_max_transition {args} {
 set ::clock_tree_built 1
 source [readable $::env(STA_CONSTRAINTS)/$design/$mode.sdc]
 if {$level eq "part"} {
-  source [readable $::env(STA_CONSTRAINTS)/osudm_part/clock_drive.tcl]
+  source [readable constraints/osudm_part/clock_drive.tcl]
 }
 set_propagated_clock [all_clocks]
 

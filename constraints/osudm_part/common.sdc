@@ -27,24 +27,23 @@ set core_outside [at_mean_arrival clk_core]
 set ctrl_outside [at_mean_arrival clk_ctrl]
 
 # framer link
-set_input_delay {*}$core_outside -max 395 [get_ports {rx_*}]
+set_input_delay {*}$core_outside -max $rx_input [get_ports {rx_*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {rx_*}]
 
 # cross-connect link
-set_output_delay {*}$core_outside -max 485 [get_ports {tx_*}]
+set_output_delay {*}$core_outside -max $tx_output [get_ports {tx_*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {tx_*}]
 
 # south band registers
-# the band register beside the partition gets 40% of its clock's period for its clock-to-output and the
-# wire to the pin, and the partition keeps the other 60% for the reset and request fan-out behind the pin
-set band_share 0.4
-set_input_delay {*}$core_outside -max [expr {$band_share * $core_period}] [get_ports rst_core_n]
+# the band register beside the partition takes its clock-to-output and the wire to the pin, which each
+# grade's budget covers, and the partition keeps the rest for the reset and request fan-out behind the pin
+set_input_delay {*}$core_outside -max $band_core_input [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
-set_input_delay {*}$ctrl_outside -max [expr {$band_share * $ctrl_period}] [get_ports {rst_ctrl_n spine_req_*}]
+set_input_delay {*}$ctrl_outside -max $band_ctrl_input [get_ports {rst_ctrl_n spine_req_*}]
 set_input_delay {*}$ctrl_outside -min 0 [get_ports {rst_ctrl_n spine_req_*}]
-set_output_delay {*}$ctrl_outside -max [expr {$band_share * $ctrl_period}] [get_ports {spine_rsp_* alarm*}]
+set_output_delay {*}$ctrl_outside -max $band_ctrl_output [get_ports {spine_rsp_* alarm*}]
 set_output_delay {*}$ctrl_outside -min 0 [get_ports {spine_rsp_* alarm*}]
 
 # scan control
-set_input_delay {*}$core_outside -max [expr {$band_share * $core_period}] [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]

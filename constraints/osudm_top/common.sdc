@@ -14,17 +14,17 @@ set core_outside [at_mean_arrival clk_core]
 set ctrl_outside [at_mean_arrival clk_ctrl]
 
 # framer link
-set_input_delay {*}$core_outside -max 355 [get_ports {rx_*}]
+set_input_delay {*}$core_outside -max $rx_input [get_ports {rx_*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {rx_*}]
 
 # cross-connect link
-set_output_delay {*}$core_outside -max 445 [get_ports {tx_*}]
+set_output_delay {*}$core_outside -max $tx_output [get_ports {tx_*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {tx_*}]
 
 # AXI4-Lite and interrupt
-set_input_delay {*}$ctrl_outside -max 800 [get_ports {axi_*} -filter "direction == input"]
+set_input_delay {*}$ctrl_outside -max $host_delay [get_ports {axi_*} -filter "direction == input"]
 set_input_delay {*}$ctrl_outside -min 0 [get_ports {axi_*} -filter "direction == input"]
-set_output_delay {*}$ctrl_outside -max 800 [get_ports {axi_* irq} -filter "direction == output"]
+set_output_delay {*}$ctrl_outside -max $host_delay [get_ports {axi_* irq} -filter "direction == output"]
 set_output_delay {*}$ctrl_outside -min 0 [get_ports {axi_* irq} -filter "direction == output"]
 
 # control phase

@@ -25,7 +25,7 @@ proc write_stage {} {
 
 # a pattern that matches nothing leaves a constraint out without an error, so any STA warning stops the stage
 proc read_constraints {{mode func}} {
-  set sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/$mode.sdc
+  set sdc $::env(CONSTRAINTS_ROOT)/$::env(DESIGN_NAME)/$mode.sdc
   utl::teeStringBegin
   set status [catch {read_sdc $sdc} message]
   set log [utl::teeStringEnd]

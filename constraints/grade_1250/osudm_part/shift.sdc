@@ -1,0 +1,2 @@
+source constraints/grade_1250/osudm_part/grade.tcl
+source constraints/osudm_part/shift_mode.sdc

@@ -1,0 +1,2 @@
+source constraints/grade_1250/osudm_top/grade.tcl
+source constraints/osudm_top/func_mode.sdc
