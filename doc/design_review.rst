@@ -200,3 +200,63 @@ The two ECOs were reviewed in the same way before their patches were written, fr
      - setup at SS in the ECO 2 sign-off. No test before the patch
 
 The changes of E1, E2, E6, E13, E14 and E15 were made to the interface specification and the model before the RTL patches were written, and the plan took the decision of E9. E8 falls to the testbench patches of the ECOs, and E17 to the timing of the ECO 2 partition. The ECO tests named above are written with those patches, and the model tests are in place.
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The grade's plan (plan, section Speed grade 1.25 GHz) was reviewed twice in the same way. G1 to G3 came from the review of the job as stated, before any layout. F1 to F6 came from a review of the plan section with its constraints, its RTL patch and its sign-off configurations, which recomputed every figure and found the port budgets, the reset release cycles, the hold minimums, the control clock's waveform and the agreement between the constraints and the sign-off files correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The partition gave the top 40% of the period for a band register's clock-to-output and wire, which do not get faster with the clock. At 800 ps the 1.125 GHz limiting path (``scan_in[0]`` to an SI pin of ``u_host_port_ctrl``, +18.6 ps) would fall to about -35 ps, and the reset fan-out from ``rst_core_n`` would lose about 53 ps.
+     - serious
+     - Every budget at the partition pins is the top's side as measured on revision A's top (``make top-side-delays``), with 5% added. The scan inputs keep only their hold check in functional mode, on the proof of ``make scan-inputs-part``. The reset fan-out, 141 ps short against the measured 400 ps outside, gets the last stage of the band's reset pipeline inside the partition (``grade/1250_rtl.patch``), which keeps the stage count.
+     - the path lists by class at placement (``make paths-placed-part-1250``) and at sign-off (``make paths-part-1250``), ``make scan-inputs-part-1250``, the bench runs of the grade, and flat timing of the grade
+   * - G2
+     - A locked pending row ``*`` would have let a regression of A, B or C from the constraints' new grade files be listed while ``lock`` passed, and a grade that misses could never be released.
+     - serious
+     - The locked rows name only the grade's two configurations and own keys ending in ``_1250``. If the grade is not met, the release run judges A, B and C with ``--release`` and the grade without it, and the README says that the grade is not signed off.
+     - ``signoff lock``, the release run's summary, and ``make checksums`` on A, B and C
+   * - G3
+     - The grade's design files hold its bench runs and run time and are made by the project, so a run could be dropped without the lock seeing it.
+     - minor
+     - ``make grade-designs`` writes them from the grade's tree and fails unless their bench section equals revision C's apart from the folder. Only the clock periods and the flow entries change.
+     - ``make grade-designs``, and its bad input (``make grade-designs-bad``)
+   * - F1
+     - A flavour swap of a trunk repeater is a step of 6.0 to 13.6 ps at SS, larger than the 3 ps threshold of the first trim rule. ``u_part3`` at -3.1 ps would have gone to +2.9 or +5.1 ps and back, a partition at -3.5 ps could have reached +10.1 ps after an RVT swap, and an RVT ``BUFx16f`` passes the 60 ps clock-pin slew at TT from about 83 fF.
+     - serious
+     - One pass, LVT only. A swap is made where the offset exceeds half the step at the repeater's load and kept only if the larger of the offsets at SS and FF goes down.
+     - ``make clock-top-1250`` at every corner, with its 10 ps trunk and 60 ps slew limits
+   * - F2
+     - The 378.9 ps of ``rst_core_n`` was measured from the band stage beside the partition, which the reset patch no longer uses. The pin is now fed from the stage one partition pitch (85.968 um) further west.
+     - minor
+     - The budget is 450 ps, one pitch of wire above the measured figure, and leaves 323 ps to the one flop behind the pin. The top side is measured again on the grade's top.
+     - ``make top-side-delays-1250`` on the grade's top, and flat timing of the grade
+   * - F3
+     - The plan's table gave the scan ports 40% in shift mode, where the constraints give ``scan_in`` 60%. ``u_part0/scan_in`` comes from the top's port and arrives at 6,093.6 ps, past the partition's 6,000 ps.
+     - minor
+     - The table states 60% and 40%, and the exception of ``u_part0`` with the 3,906 ps that it leaves inside.
+     - flat timing of the grade in shift mode
+   * - F4
+     - ``scan_en`` and ``test_mode`` keep 40% of the period, although the top's trees to them take 839.4 and 576.1 ps.
+     - minor
+     - The plan states the exception: both are held by case analysis in every mode, so no check ends at their pins.
+     - the case analysis of both modes as read by sign-off (``sdc`` and ``constrained``)
+   * - F5
+     - The position loop's 80 ps was listed but never checked, so a layout with +50 ps would have passed every target.
+     - minor
+     - ``make paths-part`` fails when the loop has less than a tenth of the core period, at every revision and grade, and ``make paths-part-bad`` shows it failing on nine tenths.
+     - ``make paths-part-1250``, ``make paths-part-bad``
+   * - F6
+     - After the reset patch the class ``reset fan-out`` started at ``rst_core_n``, which reaches one flop, and the table clear's long path would have been hidden among the register paths.
+     - minor
+     - The class starts at the partition's reset stage where there is one.
+     - ``make paths-part-1250``, whose reset class lists the table clear's paths

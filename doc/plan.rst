@@ -442,3 +442,111 @@ ECO 1 lowers the failure count that returns SYNC to HUNT from eight to three, an
 ECO 2 changes only the datapath's sequence decision and the spare bit's write-back value. On the first frame after a connection's enable bit is set, a sequence jump to zero counts as a restart, not an error.
 
 Each ECO is a script on the routed partition, with its RTL change as a patch that ``make`` applies to a copy. It adds or moves at most 300 cells per partition, is proved equivalent to its changed RTL, has its own sign-off configuration with the same limits, and is followed by a new run of the top on the changed partition.
+
+Speed grade 1.25 GHz
+--------------------
+
+The 1.25 GHz grade implements revision C's function again from synthesis, in the partition and top outlines above. Its levels are ``osudm_part_1250`` and ``osudm_top_1250``. The RTL is the frozen RTL with both ECO patches (``make eco-rtl-C``), and ``make grade-designs`` writes the grade's design files from revision C's with only the clock periods and the flow entries changed, so the bench section, its runs and its run time are revision C's. The flow settings of the grade (``flow/osudm_*_1250``) include the base ones, and its constraints (``constraints/grade_1250``) set the grade's periods and budgets ahead of the same mode constraints. ``make TARGET-1250`` runs any flow or check target on the grade's builds. Revisions A, B and C keep their layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Clock
+     - Period
+     - Note
+   * - ``clk_core``
+     - 800 ps (1.25 GHz)
+     - at full load 23.90 stream bytes per cycle, 239 Gb/s of payload stream per partition
+   * - ``clk_ctrl``
+     - 1600 ps, high for 400 ps
+     - the core clock divided by two at the top, as at 1.125 GHz
+   * - scan shift
+     - 10 ns on both clocks
+     - as at 1.125 GHz
+
+Setup is timed at SS with 5% OCV and 27 ps of uncertainty, hold at SS and FF with 8 ps. The outline, the macro columns, the pins, the power grid, the layers, the IR split and the cell ceilings are those of the 1.125 GHz grade. The macro power for the drop scales with the clock to 6.67 mW per ``fakeram_256x64`` and 3.34 mW per other macro.
+
+Port budgets
+~~~~~~~~~~~~
+
+The framer and the cross-connect close at the same grade and keep their shares of the cycle, so the top's budgets scale by 0.9. Every budget at the partition pins is the top's side of the path as measured on revision A's routed top by ``make top-side-delays``, with 5% added and rounded up to 10 ps. The measurement is the latest arrival at any partition's pin from the block's mean clock arrival at SS with OCV, or for an output the time from the pin to the capturing register and its setup. It counts the top's side with the partitions' timing views, as the top's sign-off does, since a flat session gives the wire into a partition pin no delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 18 18 22
+
+   * - Interface
+     - Clock
+     - At the top
+     - At the partition
+     - Left inside
+   * - framer, ``rx_*``
+     - ``clk_core``
+     - 320 ps input
+     - 320 + 115.8 measured, 450 ps input
+     - 800 - 450 - 27 = 323 ps to ``rx_register``
+   * - cross-connect, ``tx_*``
+     - ``clk_core``
+     - 400 ps output
+     - 400 + 40.7 measured, 450 ps output
+     - 800 - 450 - 27 = 323 ps from ``tx_register``
+   * - AXI4-Lite and ``irq``
+     - ``clk_ctrl``
+     - 720 ps each way
+     -
+     - 1600 - 720 - 27 = 853 ps
+   * - reset ``rst_core_n``
+     - ``clk_core``
+     -
+     - 378.9 measured, 450 ps input
+     - 800 - 450 - 27 = 323 ps to the partition's reset stage
+   * - ``rst_ctrl_n``, ``spine_req_*``
+     - ``clk_ctrl``
+     -
+     - 316.7 measured, 340 ps input
+     - 1600 - 340 - 27 = 1233 ps
+   * - ``spine_rsp_*``, ``alarm``
+     - ``clk_ctrl``
+     -
+     - 262.7 measured, 280 ps output, hold from -30 ps
+     - 1600 - 280 - 27 = 1293 ps
+   * - ``scan_in*`` in functional mode
+     - ``clk_core``
+     -
+     - hold only
+     - no setup check
+   * - ``scan_en``, ``test_mode``
+     - ``clk_core``
+     -
+     - 40% of the period, as at 1.125 GHz
+     - held by case analysis in both modes
+   * - scan ports in shift mode
+     - shift clock
+     -
+     - ``scan_in`` 60% and ``scan_out`` 40% of 10 ns, as at 1.125 GHz
+     - the rest
+
+At 1.125 GHz the band ports had 40% of the period outside, and the top's side of those paths took more than that. A band path leaves a register in the top's south band, whose clock comes about 50 ps after the block's mean arrival, and passes a hold buffer or an inverter on its way to the pin, none of which gets faster with the clock (design review G1). On ``u_part6/rst_core_n`` the top's side takes 378.9 ps against the 355.5 ps that the partition assumed, and flat timing passed only on the partition's slack inside. The responses and alarms are captured up to 25.3 ps after the mean arrival at FF, so their hold check at the partition starts at -30 ps. Flat timing of the grade's top checks each whole path against the period.
+
+The core reset's budget adds one partition pitch of wire to the measured figure, since after the reset patch below each partition is fed from the band stage one partition further west. ``scan_en`` and ``test_mode`` keep 40% of the period, although the top's buffer trees to them take 839.4 and 576.1 ps. Both are held by case analysis in every mode at both levels, so no check ends at their pins, and the shift clock of 10 ns covers their trees many times over. In shift mode ``u_part0/scan_in`` comes from the top's port rather than from a lockup latch and arrives 93.6 ps after the partition's 60%, which leaves 3,906 ps of the shift period inside and is checked by flat timing in shift mode.
+
+A scan input leads only to SI pins, which the scan flops ignore while ``scan_en`` is low (``make scan-inputs-part``). Its setup check in functional mode is dropped at the partition, as the top already does for the links between partitions, and its hold check is kept. The reset fan-out from ``rst_core_n`` to every synchronously reset register is a path class of its own in the path lists. At placement its deepest path, through the table clear to the configuration macros' write data, takes about 514 ps inside the partition, which the measured 400 ps outside would leave 141 ps short. The bench counts the reset release to the cycle, so no stage may be added. The last stage of the band's core reset pipeline therefore moves into the partition (``grade/1250_rtl.patch``). Partition *k*'s pin is fed from the band stage ahead of the one that fed it before, or from the synchronizer for partition 0, and a flop beside the pin drives the fan-out. The release reaches the logic on the same edge as in revision C, so the reset runs, the latency and the table clear are unchanged, and the fan-out has a full period less the flop's clock-to-output. The band stage that no longer feeds a partition keeps its register for the next stage and its own clear. The patch is applied by make to a copy of revision C's tree, and the grade's design files point at that copy, with a bench section equal to revision C's apart from the folder.
+
+Datapath
+~~~~~~~~
+
+The position loop must keep 10% of the period, 80 ps, at SS. Networks 1 and 2 and the offset loop are wire-bound rather than deep, and network 3 is driven from the realigner's word index. The SRAM lookup of edge 7 has 800 - 240 - 27 = 533 ps after the derated clock-to-output of the configuration and state macros and the setup uncertainty, against 622 ps at 1.125 GHz. Its deepest cone is the sequence decision and ECO 2's spare-bit write-back into ``write_data_q[32]`` of both state macro wrappers, 13 cells from the state macro's ``rd_out``.
+
+The grade is synthesized as at 1.125 GHz, with LVT and RVT and without the kit's adder map, and timing repair may use SLVT on the paths that need it. The SLVT share is held to 35% of the cells at each level and over the block (``make slvt-part-1250``, ``make slvt-top-1250``).
+
+The spine's request and acknowledge flops cross between the clocks in one core period, 800 ps less the 77 ps of uncertainty between the two trees. The spine's band stages at the top run on ``clk_ctrl`` and have the whole control period.
+
+Clock tree and trunks
+~~~~~~~~~~~~~~~~~~~~~
+
+The insertion caps stay at 595 ps on ``clk_core`` and 714 ps on ``clk_ctrl``, with 100 ps of skew in each domain. At 1.125 GHz the core insertion was 573.4 ps, of which about 360 ps is the trunk to the partition pins. The grade's partition tree is built as at 1.125 GHz, so the same trunk keeps the same margin.
+
+Design review R10 allows 10 ps between the two trunks at each partition's clock pins, and the grade aims at 5 ps. At 1.125 GHz the core trunk's arrival fell by about 7 ps from partition 0 to partition 7 while the control trunk's stayed within 2 ps, so a single root offset cannot bring every partition within 5 ps. The grade's trunks are therefore built and balanced at the root as at 1.125 GHz, and then trimmed partition by partition on the routed top. The last repeater of each trunk drives one partition's clock pin and that partition's band taps alone. A swap of that repeater from SLVT to LVT in the same ``BUFx16f`` footprint keeps its outline and pins, so the routed wires stay as they are, and it slows the trunk by 6.0 to 8.2 ps at SS and 2.6 to 3.2 ps at FF for loads of 46 to 92 fF. That step is larger than the 5 ps aim allows for a small offset, so the trim is one pass with three rules. The offset at each partition is read from the extracted top at SS and at FF, one corner a session. A swap is made on the earlier trunk only where the offset exceeds half the step at its load, and it is kept only if the larger of the two corners' offsets goes down. No repeater goes to RVT, whose slew at TT passes the 60 ps clock-pin limit from about 83 fF and whose step of up to 13.6 ps could carry an offset past 10 ps. ``make clock-top-1250`` then measures the trunks and the clock slew at every corner, and fails above 10 ps or 60 ps.
+
+Every figure of this section that a run measures is given with the run's record in ``runs/``.

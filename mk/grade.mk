@@ -4,13 +4,21 @@ GRADE_PERIOD_NS = 0.8
 GRADE_HOME = build/grade_$(GRADE)
 GRADE_DESIGNS = $(GRADE_HOME)/designs
 
-.PHONY: grade-designs
-grade-designs: eco-rtl-C
+# revision C's tree with the grade's own RTL patch, made as the ECO revisions are
+GRADE_PATCHES = $(sort $(wildcard grade/$(GRADE)_*.patch))
+GRADE_TREE = $(ECO_HOME)/G$(GRADE)
+
+.PHONY: grade-rtl grade-designs
+grade-rtl: eco/eco1_rtl.patch eco/eco2_rtl.patch $(GRADE_PATCHES)
+	$(call eco_tree,G$(GRADE),$(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES))
+
+grade-designs: grade-rtl eco-rtl-C
 	@$(STAGE) --name grade_$(GRADE)/designs --stamp $(GRADE_HOME)/designs.hash --output $(GRADE_DESIGNS)/osudm_part.json \
-	  --input $(ECO_HOME)/C/designs/osudm_part.json $(ECO_HOME)/C/designs/osudm_top.json scripts/grade_designs.py \
+	  --input $(ECO_HOME)/C/designs/osudm_part.json $(ECO_HOME)/C/designs/osudm_top.json \
+	    $(GRADE_TREE)/designs/osudm_part.json $(GRADE_TREE)/designs/osudm_top.json scripts/grade_designs.py \
 	  --setting "PERIOD=$(GRADE_PERIOD_NS)" -- \
-	  $(PYTHON) scripts/grade_designs.py --source $(ECO_HOME)/C/designs --out $(GRADE_DESIGNS) \
-	    --period-ns $(GRADE_PERIOD_NS) --grade $(GRADE)
+	  $(PYTHON) scripts/grade_designs.py --revision $(ECO_HOME)/C/designs --source $(GRADE_TREE)/designs \
+	    --out $(GRADE_DESIGNS) --period-ns $(GRADE_PERIOD_NS) --grade $(GRADE)
 
 # any target of the base flow or its checks on the grade's builds, as make TARGET-1250
 GRADE_SIGNOFF_PART = build/signoff/osudm_part_$(GRADE)
@@ -29,3 +37,20 @@ grade_vars = PART_TOML=signoff/osudm_part_$(GRADE).toml TOP_TOML=signoff/osudm_t
 
 %-$(GRADE): grade-designs
 	$(MAKE) --no-print-directory $* $(grade_vars)
+
+# a revision C whose partition bench has lost its last run, against which the grade's files must fail (status 1)
+GRADE_DESIGNS_BAD = $(GRADE_HOME)/designs_bad
+.PHONY: grade-designs-bad
+grade-designs-bad: grade-rtl eco-rtl-C
+	rm -rf $(GRADE_DESIGNS_BAD) && mkdir -p $(GRADE_DESIGNS_BAD)/revision/designs
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"].pop(); json.dump(d, open(sys.argv[2], "w"))' \
+	  $(ECO_HOME)/C/designs/osudm_part.json $(GRADE_DESIGNS_BAD)/revision/designs/osudm_part.json
+	cp $(ECO_HOME)/C/designs/osudm_top.json $(GRADE_DESIGNS_BAD)/revision/designs/
+	@status=0; $(PYTHON) scripts/grade_designs.py --revision $(GRADE_DESIGNS_BAD)/revision/designs --source $(GRADE_TREE)/designs \
+	    --out $(GRADE_DESIGNS_BAD)/out --period-ns $(GRADE_PERIOD_NS) --grade $(GRADE) > $(GRADE_DESIGNS_BAD)/check.log 2>&1 || status=$$?; \
+	  cat $(GRADE_DESIGNS_BAD)/check.log; \
+	  if [ $$status -eq 1 ] && grep -q "osudm_part: the bench section differs" $(GRADE_DESIGNS_BAD)/check.log; then \
+	    echo "grade-designs-bad: the dropped run fails the check as expected"; \
+	  else \
+	    echo "grade-designs-bad: status $$status without the expected failure"; exit 1; \
+	  fi

@@ -84,17 +84,35 @@ slew-part:
 
 # the worst setup endpoints at SS of each level, on the sign-off parasitics
 PATHS_COUNT = 5
+PATHS_LOOP_SHARE ?= 0.1
 paths_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(flow_$(1))/config.mk WORK_HOME=$(abspath $(REPORTS)/paths_work) \
-	PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=1 PATHS_ODB=$(abspath $(2)) PATHS_SPEF=$(abspath $(3))/parasitics/SS.spef \
+	PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=1 PATHS_ODB=$(abspath $(2)) PATHS_SPEF=$(if $(PATHS_PLACED),,$(abspath $(3))/parasitics/SS.spef) \
 	PATHS_SDC=$(abspath $(CONSTRAINTS))/$(1)/func.sdc PATHS_BLOCK_LIBS="$(4)" PATHS_COUNT=$(PATHS_COUNT) \
-	PATHS_REPORT=$(abspath $(REPORTS))/paths_$(1).txt \
+	PATHS_LOOP_SHARE=$(PATHS_LOOP_SHARE) \
+	PATHS_REPORT=$(abspath $(REPORTS))/paths_$(1)$(if $(PATHS_PLACED),_placed).txt \
 	run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/setup_paths.tcl RUN_LOG_NAME_STEM=paths_$(1)
 
-.PHONY: paths-part paths-top
+.PHONY: paths-part paths-top paths-placed-part paths-part-bad
 paths-part:
 	mkdir -p $(REPORTS)
 	$(call paths_session,osudm_part,$(PART_FINAL_ODB),$(PART_SIGNOFF),)
+
+# the position loop held to nine tenths of the period, which no layout meets, must fail the list (status 2 from make)
+paths-part-bad:
+	mkdir -p $(REPORTS)/bad
+	@status=0; $(MAKE) --no-print-directory paths-part PATHS_LOOP_SHARE=0.9 REPORTS=$(REPORTS)/bad > $(REPORTS)/paths_bad.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^position loop: worst .* at least .*: FAIL$$" $(REPORTS)/bad/paths_osudm_part.txt; then \
+	    grep "^position loop:" $(REPORTS)/bad/paths_osudm_part.txt; echo "paths-part-bad: the loop margin fails as expected"; \
+	  else \
+	    echo "paths-part-bad: status $$status without the expected loop failure"; exit 1; \
+	  fi
+
+# the same classes on the placed partition, before the clock tree
+paths-placed-part: PATHS_PLACED = 1
+paths-placed-part:
+	mkdir -p $(REPORTS)
+	$(call paths_session,osudm_part,$(PART_PLACED_ODB),,)
 
 paths-top:
 	mkdir -p $(REPORTS)

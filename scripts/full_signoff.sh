@@ -9,8 +9,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# SIGNOFF_LEVELS picks what runs: part and top are revision A's levels, eco the revisions B and C
-levels=${SIGNOFF_LEVELS:-part top eco}
+# SIGNOFF_LEVELS picks what runs: part and top are revision A's levels, eco the revisions B and C, grade the
+# 1.25 GHz speed grade
+levels=${SIGNOFF_LEVELS:-part top eco grade}
 want() {
   [[ " $levels " == *" $1 "* ]]
 }
@@ -19,6 +20,7 @@ want() {
 # with its record in runs/signoff.csv, which a run of its own writes (make eco1-signoff ECO_SIGNOFF_FLAGS=--record)
 signoff_flags=${SIGNOFF_FLAGS:---release}
 signoff_cores=${SIGNOFF_CORES:-4}
+grade_flags=${GRADE_SIGNOFF_FLAGS:-$signoff_flags}
 
 log_dir=build/full_signoff
 mkdir -p "$log_dir"
@@ -154,6 +156,40 @@ eco_lane() {
   wait
 }
 
+# the 1.25 GHz grade: revision C's RTL from synthesis, both levels and their own checks, on builds of their own
+grade_part_checks() {
+  step signoff-part-1250 signoff run signoff/osudm_part_1250.toml -j "$signoff_cores" $grade_flags
+  step slew-part-1250 make slew-part-1250
+  step paths-part-1250 make paths-part-1250
+  step scan-part-1250 make scan-part-1250
+  step scan-inputs-part-1250 make scan-inputs-part-1250
+  step clock-part-1250 make -j 2 clock-part-1250
+  step util-part-1250 make util-part-1250
+  step slvt-part-1250 make slvt-part-1250
+}
+
+grade_lane() {
+  step final-part-1250 make final-part-1250 || return
+  step handoff-part-1250 make handoff-part-1250 || return
+  grade_part_checks &
+  step final-top-1250 make final-top-1250 || { wait; return; }
+  step handoff-top-1250 make handoff-top-1250
+  step_after signoff-top-1250 "signoff-part-1250 handoff-top-1250" \
+    signoff run signoff/osudm_top_1250.toml -j "$signoff_cores" $grade_flags
+  step paths-top-1250 make paths-top-1250
+  step scan-top-1250 make scan-top-1250
+  step scan-inputs-top-1250 make scan-inputs-top-1250
+  step_after clock-top-1250 signoff-top-1250 make -j 2 clock-top-1250
+  step_after flat-timing-1250 "signoff-part-1250 signoff-top-1250" make -j 2 flat-timing-1250
+  step util-top-1250 make util-top-1250
+  step slvt-top-1250 make slvt-top-1250
+  step_after ir-sum-1250 "signoff-part-1250 signoff-top-1250" make ir-sum-1250
+  wait
+}
+
+if want grade; then
+  grade_lane &
+fi
 if want part; then
   step final-part make final-part || true
   step handoff-part make handoff-part || true

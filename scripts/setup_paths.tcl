@@ -3,10 +3,18 @@ foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS) $::env
   read_liberty $library
 }
 read_db $::env(PATHS_ODB)
-read_spef $::env(PATHS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(PATHS_SDC)
-set_propagated_clock [all_clocks]
+
+# a placed database has no parasitics of its own, so its wires are estimated, with ideal clocks
+if {$::env(PATHS_SPEF) eq ""} {
+  read_sdc $::env(PATHS_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(PATHS_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(PATHS_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 proc endpoint {name} {
   set pins [get_pins -quiet $name]
@@ -14,6 +22,15 @@ proc endpoint {name} {
     return $pins
   }
   return [get_ports $name]
+}
+
+# the core reset fans out from the partition's own reset stage where the grade has one, else from the pins
+proc reset_sources {} {
+  set stage [get_cells -quiet core_reset_n*]
+  if {[llength $stage]} {
+    return [concat $stage [get_ports rst_ctrl_n]]
+  }
+  return [get_ports {rst_core_n rst_ctrl_n}]
 }
 
 # classes of path by their registers; a class that matches no path fails
@@ -25,6 +42,12 @@ if {[current_design] eq "osudm_part"} {
     "SRAM write" {list -to [get_cells u_*/u_macro]} \
     "offset loop (aligner)" {list -from [get_cells {u_aligner/offset_* u_aligner/end_lane*}] -to [get_cells {u_aligner/offset_* u_aligner/end_lane*}]} \
     "position loop (delineator)" {list -from [get_cells {u_delineator/header_wait* u_delineator/candidate_* u_delineator/resync_*}] -to [get_cells {u_delineator/header_wait* u_delineator/candidate_* u_delineator/resync_*}]} \
+    "byte select network 1 (compactor)" {list -to [get_cells u_compactor/*]} \
+    "byte select network 2 (aligner)" {list -to [get_cells u_aligner/*]} \
+    "byte select network 3 (realigner)" {list -to [get_cells u_realigner/*]} \
+    "reset fan-out" {list -from [reset_sources]} \
+    "spine requests" {list -from [get_ports spine_req_*]} \
+    "spine responses and alarms" {list -to [get_ports {spine_rsp_* alarm*}]} \
     "input ports" {list -from [all_inputs -no_clocks]} \
     "output ports" {list -to [all_outputs]} \
     "register to register" {list -from [all_registers -edge_triggered] -to [all_registers -edge_triggered]}]
@@ -39,7 +62,7 @@ if {[current_design] eq "osudm_part"} {
 }
 
 set out [open $::env(PATHS_REPORT) w]
-puts $out "setup at SS, func mode: the $::env(PATHS_COUNT) worst endpoints of each class, in ps"
+puts $out "setup at SS, func mode: the $::env(PATHS_COUNT) worst endpoints of each class, in ps[expr {$::env(PATHS_SPEF) eq "" ? ", on placement estimates with ideal clocks" : ""}]"
 set details {}
 foreach {class selection} $classes {
   set ends {}
@@ -66,6 +89,16 @@ foreach {class selection} $classes {
   lappend details $class $selection [lindex $ends 0 1]
 }
 
+# the position loop keeps a tenth of the core period for ECO 1's reload
+set loop_failed 0
+if {[current_design] eq "osudm_part"} {
+  set floor [expr {$::env(PATHS_LOOP_SHARE) * [get_property [get_clocks clk_core] period]}]
+  set worst [get_property [lindex [find_timing_paths -path_delay max {*}[eval [dict get $classes "position loop (delineator)"]]] 0] slack]
+  set verdict [expr {$worst >= $floor ? "pass" : "FAIL"}]
+  set loop_failed [expr {$worst < $floor}]
+  puts $out [format "\nposition loop: worst %.1f ps, at least %.1f ps: %s" $worst $floor $verdict]
+}
+
 # the worst path of each class in full, with any time borrowed
 foreach {class selection end} $details {
   utl::teeStringBegin
@@ -74,3 +107,6 @@ foreach {class selection end} $details {
 }
 close $out
 puts [exec cat $::env(PATHS_REPORT)]
+if {$loop_failed} {
+  error "the position loop has less than [format %.0f [expr {100 * $::env(PATHS_LOOP_SHARE)}]]% of the core period"
+}

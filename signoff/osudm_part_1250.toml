@@ -55,38 +55,38 @@ reason = "the partition has no clock gate or reset synchronizer, so test mode ha
 [[timing.port]]
 name = "rx_*"
 modes = ["func"]
-input_ns = [0.0, 0.36]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "tx_*"
 modes = ["func"]
-output_ns = [0.0, 0.44]
+output_ns = [0.0, 0.45]
 
-# the band registers' clock-to-output and wire, as measured on the top
+# the band registers' side, as measured on revision A's top
 [[timing.port]]
 name = "rst_core_n"
 modes = ["func"]
-input_ns = [0.0, 0.15]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "rst_ctrl_n"
 modes = ["func"]
-input_ns = [0.0, 0.15]
+input_ns = [0.0, 0.34]
 
 [[timing.port]]
 name = "spine_req_*"
 modes = ["func"]
-input_ns = [0.0, 0.15]
+input_ns = [0.0, 0.34]
 
 [[timing.port]]
 name = "spine_rsp_*"
 modes = ["func"]
-output_ns = [0.0, 0.15]
+output_ns = [0.0, 0.28]
 
 [[timing.port]]
 name = "alarm*"
 modes = ["func"]
-output_ns = [0.0, 0.15]
+output_ns = [0.0, 0.28]
 
 [[timing.port]]
 name = "*"
@@ -97,12 +97,12 @@ load_ff = 5.0
 [[timing.port]]
 name = "rx_*"
 modes = ["shift"]
-input_ns = [0.0, 0.36]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "tx_*"
 modes = ["shift"]
-output_ns = [0.0, 0.44]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "scan_in*"

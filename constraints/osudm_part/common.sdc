@@ -42,7 +42,7 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 set_input_delay {*}$ctrl_outside -max $band_ctrl_input [get_ports {rst_ctrl_n spine_req_*}]
 set_input_delay {*}$ctrl_outside -min 0 [get_ports {rst_ctrl_n spine_req_*}]
 set_output_delay {*}$ctrl_outside -max $band_ctrl_output [get_ports {spine_rsp_* alarm*}]
-set_output_delay {*}$ctrl_outside -min 0 [get_ports {spine_rsp_* alarm*}]
+set_output_delay {*}$ctrl_outside -min $band_output_hold [get_ports {spine_rsp_* alarm*}]
 
 # scan control
 set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_en test_mode}]

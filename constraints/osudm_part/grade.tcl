@@ -10,6 +10,7 @@ set tx_output 485
 set band_core_input [expr {0.4 * $core_period}]
 set band_ctrl_input [expr {0.4 * $ctrl_period}]
 set band_ctrl_output [expr {0.4 * $ctrl_period}]
+set band_output_hold 0
 
 # scan inputs keep their setup check in functional mode
 set scan_in_setup 1
