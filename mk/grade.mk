@@ -21,16 +21,19 @@ grade-designs: grade-rtl eco-rtl-C
 	    --out $(GRADE_DESIGNS) --period-ns $(GRADE_PERIOD_NS) --grade $(GRADE)
 
 # any target of the base flow or its checks on the grade's builds, as make TARGET-1250
-GRADE_SIGNOFF_PART = build/signoff/osudm_part_$(GRADE)
-GRADE_SIGNOFF_TOP = build/signoff/osudm_top_$(GRADE)
+GRADE_SIGNOFF_PART ?= build/signoff/osudm_part_$(GRADE)
+GRADE_SIGNOFF_TOP ?= build/signoff/osudm_top_$(GRADE)
+GRADE_PART_BUILD ?= build/osudm_part_$(GRADE)
+GRADE_TOP_BUILD ?= build/osudm_top_$(GRADE)
+GRADE_HANDOFF ?= $(HANDOFF_ROOT)/$(GRADE)
 grade_vars = PART_TOML=signoff/osudm_part_$(GRADE).toml TOP_TOML=signoff/osudm_top_$(GRADE).toml PART_FLOW=osudm_part_$(GRADE) TOP_FLOW=osudm_top_$(GRADE) CONSTRAINTS=constraints/grade_$(GRADE) \
 	STA_CONSTRAINTS=constraints/grade_$(GRADE) \
 	PART_FILES="$(call design_list,$(GRADE_DESIGNS)/osudm_part.json,files)" \
 	PART_INCLUDES="$(call design_list,$(GRADE_DESIGNS)/osudm_part.json,inc)" \
 	TOP_FILES="$(call design_list,$(GRADE_DESIGNS)/osudm_top.json,files)" \
 	TOP_INCLUDES="$(call design_list,$(GRADE_DESIGNS)/osudm_top.json,inc)" \
-	PART_BUILD=build/osudm_part_$(GRADE) TOP_BUILD=build/osudm_top_$(GRADE) \
-	HANDOFF_HOME=$(HANDOFF_ROOT)/$(GRADE) PART_VIEWS=$(HANDOFF_ROOT)/$(GRADE)/osudm_part \
+	PART_BUILD=$(GRADE_PART_BUILD) TOP_BUILD=$(GRADE_TOP_BUILD) TOP_TRUNK_TRIM=1 TOP_CLOCK_STAGE=5_3_trunk_trim \
+	HANDOFF_HOME=$(GRADE_HANDOFF) PART_VIEWS=$(GRADE_HANDOFF)/osudm_part \
 	PART_SIGNOFF=$(GRADE_SIGNOFF_PART) TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP) \
 	PART_OUT=$(GRADE_SIGNOFF_PART) TOP_OUT=$(GRADE_SIGNOFF_TOP) \
 	SCAN_BUILD=build/scan_$(GRADE) STA_BUILD=build/sta_$(GRADE) REPORTS=build/reports_$(GRADE)
