@@ -247,3 +247,46 @@ Until the sign-off run, the figures below are estimates for the chip's power pla
    * - macros
      - 24 mW
      - 192 mW
+
+Speed grade 1.25 GHz
+--------------------
+
+The 1.25 GHz grade carries revision C's function at ``clk_core`` = 800 ps and ``clk_ctrl`` = 1,600 ps, high for 400 ps, in the outlines, pin positions, supply pins and layers of the 1.125 GHz block. Its views are made by ``make handoff-part-1250 handoff-top-1250`` into ``build/handoff/1250``, and its sign-off configurations are ``signoff/osudm_part_1250.toml`` and ``signoff/osudm_top_1250.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Against 1.125 GHz
+   * - ``rx_*`` (framer)
+     - ``clk_core``
+     - 320 ps
+     -
+     - 355 ps
+   * - ``tx_*`` (cross-connect)
+     - ``clk_core``
+     -
+     - 400 ps
+     - 445 ps
+   * - ``axi_*`` (AXI4-Lite)
+     - ``clk_ctrl``
+     - 720 ps
+     - 720 ps
+     - 800 ps
+   * - ``irq``
+     - ``clk_ctrl``
+     -
+     - 720 ps
+     - 800 ps
+
+What differs for the chip:
+
+- The clock source must deliver 1.25 GHz at ``clk_core``, with the same insertion caps (595 ps and 714 ps) and skew (100 ps) inside the block. The scan clock stays at 100 MHz.
+- The framer and the cross-connect must close at the grade with the budgets above, which keep the share of the cycle that they had at 1.125 GHz.
+- The core reset still releases every partition on the same core edge after the pin, and the minimum reset lengths in cycles are unchanged, so they are 10% shorter in time (25.6 ns for 32 core or 16 control cycles). The last stage of each partition's reset pipeline stands inside the partition in this grade, which changes no port.
+- The partition's views differ from the 1.125 GHz ones in every timing arc and in the netlist, so the grade's top views are made with the grade's partition views only, as the revisions are.
+- The AXI4-Lite master divides its own core clock by two and follows ``ctrl_phase`` as at 1.125 GHz.

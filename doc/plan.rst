@@ -547,6 +547,6 @@ Clock tree and trunks
 
 The insertion caps stay at 595 ps on ``clk_core`` and 714 ps on ``clk_ctrl``, with 100 ps of skew in each domain. At 1.125 GHz the core insertion was 573.4 ps, of which about 360 ps is the trunk to the partition pins. The grade's partition tree is built as at 1.125 GHz, so the same trunk keeps the same margin.
 
-Design review R10 allows 10 ps between the two trunks at each partition's clock pins, and the grade aims at 5 ps. At 1.125 GHz the core trunk's arrival fell by about 7 ps from partition 0 to partition 7 while the control trunk's stayed within 2 ps, so a single root offset cannot bring every partition within 5 ps. The grade's trunks are therefore built and balanced at the root as at 1.125 GHz, and then trimmed partition by partition on the routed top. The last repeater of each trunk drives one partition's clock pin and that partition's band taps alone. A swap of that repeater from SLVT to LVT in the same ``BUFx16f`` footprint keeps its outline and pins, so the routed wires stay as they are, and it slows the trunk by 6.0 to 8.2 ps at SS and 2.6 to 3.2 ps at FF for loads of 46 to 92 fF. That step is larger than the 5 ps aim allows for a small offset, so the trim is one pass with three rules. The offset at each partition is read from the extracted top at SS and at FF, one corner a session. A swap is made on the earlier trunk only where the offset exceeds half the step at its load, and it is kept only if the larger of the two corners' offsets goes down. No repeater goes to RVT, whose slew at TT passes the 60 ps clock-pin limit from about 83 fF and whose step of up to 13.6 ps could carry an offset past 10 ps. ``make clock-top-1250`` then measures the trunks and the clock slew at every corner, and fails above 10 ps or 60 ps.
+Design review R10 allows 10 ps between the two trunks at each partition's clock pins, and the grade aims at 5 ps. At 1.125 GHz the core trunk's arrival fell by about 7 ps from partition 0 to partition 7 while the control trunk's stayed within 2 ps, so a single root offset cannot bring every partition within 5 ps. The grade's trunks are therefore built and balanced at the root as at 1.125 GHz, and then trimmed on the routed top by ``make trim-top``. A swap of a trunk repeater from SLVT to LVT in the same ``BUFx16f`` footprint keeps its outline and pins, so the routed wires and their parasitics stand. On revision A's routed top a swap slowed its trunk by about 4 ps at SS and 1.4 ps at FF, so a swap corrects SS about three times as much as FF while the offsets at FF are about 80% of those at SS. The trim therefore judges both corners. Sessions of one corner each time every repeater's swap alone, a greedy choice on the sum of those changes lowers the largest offset over the partitions and both corners, and the chosen swaps are timed together at SS and FF and applied only if they lower it. A repeater is swapped at most once and never to RVT, whose slew at TT passes the 60 ps clock-pin limit from about 83 fF. On a scratch copy of revision A's routed top the trim took the largest offset from 16.2 ps to 6.1 ps with seven swaps, against 5.9 ps predicted. An LVT driver adds a little slew at the partition pins, whose trees were built against the SLVT one, and ``make clock-top-1250`` measures the trunks and the clock slew at every corner and fails above 10 ps or 60 ps.
 
 Every figure of this section that a run measures is given with the run's record in ``runs/``.

@@ -1,5 +1,8 @@
 .PHONY: fourstate fourstate-part fourstate-top fourstate-bad fourstate-netlist
 
+export FOURSTATE_OUT ?= build/fourstate
+export FOURSTATE_DESIGNS ?= designs
+
 fourstate: fourstate-part fourstate-top
 
 fourstate-part:
@@ -16,4 +19,4 @@ fourstate-bad:
 
 # the routed partition, outside ci
 fourstate-netlist:
-	bash scripts/fourstate.sh netlist
+	ODB=$(PART_BUILD)/6_1_final.odb bash scripts/fourstate.sh netlist

@@ -36,7 +36,8 @@ grade_vars = PART_TOML=signoff/osudm_part_$(GRADE).toml TOP_TOML=signoff/osudm_t
 	HANDOFF_HOME=$(GRADE_HANDOFF) PART_VIEWS=$(GRADE_HANDOFF)/osudm_part \
 	PART_SIGNOFF=$(GRADE_SIGNOFF_PART) TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP) \
 	PART_OUT=$(GRADE_SIGNOFF_PART) TOP_OUT=$(GRADE_SIGNOFF_TOP) \
-	SCAN_BUILD=build/scan_$(GRADE) STA_BUILD=build/sta_$(GRADE) REPORTS=build/reports_$(GRADE)
+	SCAN_BUILD=build/scan_$(GRADE) STA_BUILD=build/sta_$(GRADE) REPORTS=build/reports_$(GRADE) \
+	FOURSTATE_OUT=build/fourstate_$(GRADE) FOURSTATE_DESIGNS=$(GRADE_DESIGNS) BUDGETS_BUILD=build/budgets_$(GRADE)
 
 %-$(GRADE): grade-designs
 	$(MAKE) --no-print-directory $* $(grade_vars)

@@ -10,7 +10,8 @@ fi
 level=${1:?level part, top or netlist}
 shift
 
-out=build/fourstate
+out=${FOURSTATE_OUT:-build/fourstate}
+designs=${FOURSTATE_DESIGNS:-designs}
 name=$level${1:+_$(echo "$*" | tr -c 'a-z0-9_\n' '_')}
 mkdir -p "$out"
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -32,11 +33,11 @@ rtl_files() {
 case "$level" in
   part)
     bench=fourstate_part_tb
-    design=$(rtl_files designs/osudm_part.json) || exit 2
+    design=$(rtl_files "$designs/osudm_part.json") || exit 2
     ;;
   top)
     bench=fourstate_top_tb
-    design=$(rtl_files designs/osudm_top.json) || exit 2
+    design=$(rtl_files "$designs/osudm_top.json") || exit 2
     ;;
   netlist)
     bench=fourstate_part_tb

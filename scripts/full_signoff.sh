@@ -92,6 +92,7 @@ part_checks() {
   step checks-bad make checks-bad
   step scan-inputs-bad make scan-inputs-bad
   step checksums-bad make checksums-bad
+  step paths-part-bad make paths-part-bad
   step part-image make part-image
 }
 
@@ -166,6 +167,9 @@ grade_part_checks() {
   step clock-part-1250 make -j 2 clock-part-1250
   step util-part-1250 make util-part-1250
   step slvt-part-1250 make slvt-part-1250
+  step fourstate-1250 make fourstate-1250
+  step fourstate-netlist-1250 make fourstate-netlist-1250
+  step grade-designs-bad make grade-designs-bad
 }
 
 grade_lane() {
@@ -184,6 +188,7 @@ grade_lane() {
   step util-top-1250 make util-top-1250
   step slvt-top-1250 make slvt-top-1250
   step_after ir-sum-1250 "signoff-part-1250 signoff-top-1250" make ir-sum-1250
+  step_after top-side-delays-1250 "signoff-part-1250 signoff-top-1250" make -j 2 top-side-delays-1250
   wait
 }
 

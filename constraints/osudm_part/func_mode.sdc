@@ -22,6 +22,8 @@ set_false_path -setup -to [get_ports {scan_out*}]
 # scan inputs
 if {!$scan_in_setup} {
   # a scan input reaches only SI pins, which the scan flops ignore while scan_en is low (make scan-inputs-part),
-  # so in functional mode its setup check is dropped and its hold check kept
-  set_false_path -setup -from [get_ports {scan_in*}]
+  # so in functional mode its setup check gets a second cycle of the capturing clock and its hold check stays
+  # on the first; a false path would leave the crossings into clk_ctrl without a bound
+  set_multicycle_path -setup 2 -from [get_ports {scan_in*}]
+  set_multicycle_path -hold -end 1 -from [get_ports {scan_in*}]
 }
