@@ -514,8 +514,8 @@ The framer and the cross-connect close at the same grade and keep their shares o
    * - ``scan_in*`` in functional mode
      - ``clk_core``
      -
-     - hold only
-     - no setup check
+     - 450 ps input, setup on a second cycle
+     - the capturing clock's second cycle
    * - ``scan_en``, ``test_mode``
      - ``clk_core``
      -
@@ -531,7 +531,7 @@ At 1.125 GHz the band ports had 40% of the period outside, and the top's side of
 
 The core reset's budget adds one partition pitch of wire to the measured figure, since after the reset patch below each partition is fed from the band stage one partition further west. ``scan_en`` and ``test_mode`` keep 40% of the period, although the top's buffer trees to them take 839.4 and 576.1 ps. Both are held by case analysis in every mode at both levels, so no check ends at their pins, and the shift clock of 10 ns covers their trees many times over. In shift mode ``u_part0/scan_in`` comes from the top's port rather than from a lockup latch and arrives 93.6 ps after the partition's 60%, which leaves 3,906 ps of the shift period inside and is checked by flat timing in shift mode.
 
-A scan input leads only to SI pins, which the scan flops ignore while ``scan_en`` is low (``make scan-inputs-part``). Its setup check in functional mode is dropped at the partition, as the top already does for the links between partitions, and its hold check is kept. The reset fan-out from ``rst_core_n`` to every synchronously reset register is a path class of its own in the path lists. At placement its deepest path, through the table clear to the configuration macros' write data, takes about 514 ps inside the partition, which the measured 400 ps outside would leave 141 ps short. The bench counts the reset release to the cycle, so no stage may be added. The last stage of the band's core reset pipeline therefore moves into the partition (``grade/1250_rtl.patch``). Partition *k*'s pin is fed from the band stage ahead of the one that fed it before, or from the synchronizer for partition 0, and a flop beside the pin drives the fan-out. The release reaches the logic on the same edge as in revision C, so the reset runs, the latency and the table clear are unchanged, and the fan-out has a full period less the flop's clock-to-output. The band stage that no longer feeds a partition keeps its register for the next stage and its own clear. The patch is applied by make to a copy of revision C's tree, and the grade's design files point at that copy, with a bench section equal to revision C's apart from the folder.
+A scan input leads only to SI pins, which the scan flops ignore while ``scan_en`` is low (``make scan-inputs-part``). In functional mode its setup check gets a second cycle of the capturing clock at the partition and its hold check stays on the first. Four scan inputs reach SI pins of ``clk_ctrl`` flops, and sign-off wants every crossing bounded, which a false path, as the top uses for the links between partitions, would not do. The reset fan-out from ``rst_core_n`` to every synchronously reset register is a path class of its own in the path lists. At placement its deepest path, through the table clear to the configuration macros' write data, takes about 514 ps inside the partition, which the measured 378.9 ps outside would leave about 120 ps short. The bench counts the reset release to the cycle, so no stage may be added. The last stage of the band's core reset pipeline therefore moves into the partition (``grade/1250_rtl.patch``). Partition *k*'s pin is fed from the band stage ahead of the one that fed it before, or from the synchronizer for partition 0, and a flop beside the pin drives the fan-out. The release reaches the logic on the same edge as in revision C, so the reset runs, the latency and the table clear are unchanged, and the fan-out has a full period less the flop's clock-to-output. The band stage that no longer feeds a partition keeps its register for the next stage and its own clear. The patch is applied by make to a copy of revision C's tree, and the grade's design files point at that copy, with a bench section equal to revision C's apart from the folder.
 
 Datapath
 ~~~~~~~~

@@ -1,10 +1,10 @@
 # checksums of every final layout (scripts/db_checksums.py): the DEF, GDS and database of revision A's partition
-# and top, and of the partitions and tops of revisions B and C, then every output of the ECO stages, so that a run
-# record can say which layouts its figures came from and where two runs part
+# and top, of the partitions and tops of revisions B and C and of the 1.25 GHz grade, then every output of the
+# ECO stages, so that a run record can say which layouts its figures came from and where two runs part
 CHECKSUMS = build/full_signoff/checksums.txt
 CHECKSUM_ENTRIES = \
 	$(foreach level,part_A:$(PART_BUILD) top_A:$(TOP_BUILD) part_B:$(ECO_FLOW)/B top_B:$(ECO_FLOW)/top_B \
-	  part_C:$(ECO_FLOW)/C top_C:$(ECO_FLOW)/top_C,$(call checksum_entries,$(level))) \
+	  part_C:$(ECO_FLOW)/C top_C:$(ECO_FLOW)/top_C part_1250:$(GRADE_PART_BUILD) top_1250:$(GRADE_TOP_BUILD),$(call checksum_entries,$(level))) \
 	$(foreach revision,B C,$(foreach file,$(ECO_STAGE_OUTPUTS),eco_$(revision)/$(file)=$(ECO_FLOW)/$(revision)/$(file)))
 # LABEL:FOLDER gives the final stage's DEF, GDS and database
 checksum_entries = $(word 1,$(subst :, ,$(1)))_def=$(word 2,$(subst :, ,$(1)))/6_1_final.def \

@@ -216,7 +216,7 @@ step fourstate-netlist make fourstate-netlist
 
 # the checksum of every final layout and ECO stage output, compared with the committed runs/layout_checksums.txt:
 # a final DEF or GDS that differs fails, so the run shows that it rebuilt the layouts that the README describes
-if want part && want top && want eco; then
+if want part && want top && want eco && want grade; then
   step checksums make checksums
 fi
 

@@ -119,7 +119,7 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's tests, the four-state runs (and the runs that must fail), the testbench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with the floorplan check, `signoff run --early` on the placed partition and the top's netlist, and the ECO benches (`make eco-bench`) |
+| `make ci` | the test command: the model's tests, the four-state runs (and the runs that must fail), the testbench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with the floorplan check, `signoff run --early` on the placed partition and the top's netlist, the 1.25 GHz grade's benches at its period (`signoff run --only lock,design,bench` at both levels) and its partition through global placement with `signoff run --early`, and the ECO benches (`make eco-bench`) |
 | `make signoff` | revisions A, B and C from a clean checkout to GDS at both levels, the sign-off command on each of the six configurations with `--release`, which compares every figure with its record in `runs/signoff.csv`, and every own check of each revision, in three lanes side by side; 4 h 35 min on 15 cores in release_1_1_1, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=top` judges one level again |
 | `make final-part` | the partition through placement, clock trees, routing and the final database and GDS in `build/osudm_part/` |
 | `make handoff` | the hand-off views of every revision and level in `build/handoff/<revision>/<level>/`, `make handoff-diff` to compare them file by file, and `make handoff-arcs` to report how far the Liberty arcs and areas of B and C move against A's (doc/integration.rst) |
@@ -140,6 +140,11 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | `make mutant-proof-state-enable`, `make mutant-proof-state-enable-bad` | the proof that the host port's state enable mutant, which survives the partition mutant runs of A and B, changes no output of A and B, with the lookup timing it assumes, and the proofs failing on revision C and on a changed delineator |
 | `make mutant-proof-counter-address`, `make mutant-proof-abandon`, `make mutant-proof-queue-flag` and each with `-bad` | the proofs that the counter address and abandon mutants of the partition and top draws change no output of A, with the lookup and ready timing they assume, and the same proofs failing on mutants that do; `mutant-proof-queue-flag` proves the last-word flag mutant only given the queue timing, whose own proof did not finish within its 30-minute limit, so the target fails and is listed as open (doc/verification.rst) |
 | `make model` | the Murphi models of the host port and the table pipeline (outside CI) |
+| `make grade-rtl`, `make grade-designs`, `make grade-designs-bad` | the 1.25 GHz grade's sources (revision C with `grade/1250_rtl.patch`) under `build/eco/G1250/`, its design files in `build/grade_1250/designs/` with only the periods and flow entries changed and a bench equal to revision C's, and that check failing on a bench with a run dropped |
+| `make TARGET-1250` | any flow, hand-off or check target above on the grade's builds (`build/osudm_part_1250`, `build/osudm_top_1250`, `build/handoff/1250`), for example `make final-part-1250`, `make signoff` lane steps such as `make clock-top-1250`, or `make paths-placed-part-1250` for the path classes of the placed partition |
+| `make trim-top` | the trunk trim on the routed top, which the grade's top runs between routing and the final stage (plan, section Speed grade 1.25 GHz) |
+| `make top-side-delays`, `make top-side-delays-bad` | the top's side of every partition pin class on a routed top (revision A's, or the grade's as `top-side-delays-1250`), from which the grade's partition budgets are derived, and the script failing on a class that matches no pin |
+| `make paths-part-bad` | the path list failing when the position loop is held to nine tenths of the period |
 
 `.ci/run` installs what the checks need and runs `make ci`. Each flow stage is redone only when the content of its inputs changes.
 
@@ -150,12 +155,13 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | `rtl/` | SystemVerilog: `part/` the partition, `top/` the top, `common/` the wrappers of the SRAMs, the clock gate and the synchronizer |
 | `tb/` | the self-checking top-level testbench, the four-state benches and the write-correct SRAM models they use |
 | `model/` | the Python reference model and its tests, and the Murphi models in `murphi/` |
-| `constraints/` | SDC for each level and mode (`func`, `shift`) |
-| `flow/` | ORFS synthesis settings and the project's OpenROAD stages of each level, and the hand-off scripts |
+| `constraints/` | SDC for each level and mode (`func`, `shift`), each from its grade's periods and budgets (`grade.tcl`) and the shared mode constraints; `grade_1250/` holds the 1.25 GHz grade's |
+| `flow/` | ORFS synthesis settings of each level and grade (`osudm_*_1250` include the base ones), the project's OpenROAD stages and the hand-off scripts |
 | `mk/` | make targets of the own checks, the hand-off views and the ECOs |
 | `scripts/` | the floorplan check, the stage hashing and the own checks listed above |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | the design descriptions read by the sign-off command |
 | `doc/` | the interface specification, the plan, integration notes, the verification plan, the models and the design review |
 | `eco/` | the RTL, testbench and design-file patches of the two ECOs, applied to copies of the frozen sources |
+| `grade/` | the 1.25 GHz grade's RTL patch on revision C, applied to a copy |
 | `runs/` | the table of runs and a record of each run that decided something |
