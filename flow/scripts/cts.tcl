@@ -142,11 +142,21 @@ set slow_corner [lindex $::env(CORNERS) 0]
 set ctrl_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks clk_ctrl] sources] 0]]]
 lassign [$ctrl_port getFirstPinLocation] found ctrl_x ctrl_y
 set delay_buffers 0
+set step 0.0
 while {1} {
   set core_mean [mean_clock_arrival clk_core $slow_corner]
   set ctrl_mean [mean_clock_arrival clk_ctrl $slow_corner]
   puts "mean arrival at $slow_corner: clk_core $core_mean ps, clk_ctrl $ctrl_mean ps"
-  if {$ctrl_mean > $core_mean - $routed_core_gain - 10.0 || $delay_buffers >= 20} break
+  if {$delay_buffers > 0} {
+    set step [expr {$ctrl_mean - $last_ctrl_mean}]
+  }
+  set last_ctrl_mean $ctrl_mean
+  set target [expr {$core_mean - $routed_core_gain - 10.0}]
+
+  # a buffer adds about 24 ps, so none goes in where the control tree is already within half of that below
+  # the target: a fifth buffer left the grade's control tree 24.7 ps after the core tree once routed
+  # (grade_third_route)
+  if {$ctrl_mean > $target || $target - $ctrl_mean < $step / 2.0 || $delay_buffers >= 20} break
   set ctrl_net [$ctrl_port getNet]
   insert_buffer -net [$ctrl_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
     -location [list [expr {$ctrl_x / double($dbu)}] [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]] \

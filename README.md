@@ -111,6 +111,28 @@ Revisions B and C, from run `release_1_1_1` (commit `dc1522d`), whose ECO layout
 
 The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so every figure that rests on them is an estimate.
 
+## Speed grade 1.25 GHz
+
+The grade implements revision C's function again from synthesis at `clk_core` = 800 ps and `clk_ctrl` = 1,600 ps, in the same partition and top outlines (plan, section Speed grade 1.25 GHz). Its RTL is revision C's with one patch, `grade/1250_rtl.patch`, which moves the last stage of the core reset pipeline from the top's band into each partition, so that the reset reaches the same logic on the same edge while its fan-out starts from a flop beside it. Its partition budgets are the top's side of each path as measured on revision A's routed top (`make top-side-delays`), and its top trims the two clock trunks after routing (`make trim-top`). Its configurations are `signoff/osudm_part_1250.toml` and `signoff/osudm_top_1250.toml`, whose limits are the specification's for the grade, and its builds are `make TARGET-1250`.
+
+GRADE_STATUS
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| throughput, latency | at least 23.8 bytes a cycle, at most 13 cycles | 23.872, 9 | bench at 800 ps, grade_third_route |
+| mutants, coverage (partition) | 26 of 30 and 14 of 20, 90% | 30 of 30 and 20 of 20, 100% of lines and branches | grade_third_route |
+| partition setup at SS, hold at FF | 0 or better | +20.9 ps, +7.3 ps | grade_third_route |
+| position loop setup at SS | at least 80 ps | +208.5 ps | `make paths-part-1250`, grade_third_route |
+| partition cells | at most 39,000 | 19,362 at synthesis, 20,981 placed | grade_third_route |
+| partition starting utilization | 46% | 46.08% | `make util-part-1250`, grade_third_route |
+| SLVT share, partition | at most 35% | 0.05% (10 cells) | `make slvt-part-1250`, grade_third_route |
+| partition tree at SS, insertion and skew | 595 ps, 100 ps | 203.3 ps, 22.0 ps | grade_third_route |
+| partition IR drop, static | 2% | 0.729% | grade_third_route |
+| partition slew | at most 320 ps | 248.0 ps at SS | `make slew-part-1250`, grade_third_route |
+| scan chains, partition | every scan flop | 8 chains, 2,890 of 2,890 | `make scan-part-1250`, grade_third_route |
+| power at TT, partition | | 59.87 mW | grade_third_route |
+GRADE_TOP_ROWS
+
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its verdict SIGNOFF PASS is the only sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, SymbiYosys (`sby`) with ABC, Verilator, Icarus Verilog, Python 3 with pytest, and Rumur for the Murphi models. The sign-off command is the project's sign-off and is used as installed. The project's own scripts cover only what it does not measure: the scan shift and the scan-input proof, the four-state simulation, the clock report, flat timing, starting utilization, the SLVT share, the IR drop of both levels added per rail, the ECO size and `[frozen]` exception checks, the layout checksums, and two mutant proofs.
