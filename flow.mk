@@ -151,22 +151,24 @@ route-top: cts-top
 	$(call top_stage,5_1_grt,4_1_cts,top_global_route,odb)
 	$(call top_stage,5_2_drt,5_1_grt,top_detail_route,odb)
 
-# a grade that sets TOP_TRUNK_TRIM trims its trunks on the routed top: sessions of one corner each time every
-# repeater's swap alone and then the chosen swaps together, and the last applies them if they lower the offsets
+# a grade that sets TOP_TRUNK_TRIM trims its trunks on the routed top: sta sessions of one corner each time every
+# trunk repeater's swap alone and then the chosen swaps together on the whole block, and the stage applies them
+# if they lower the offsets
 TOP_TRUNK_TRIM ?=
 TOP_ROUTED_STAGE = $(if $(TOP_TRUNK_TRIM),5_3_trunk_trim,5_2_drt)
-trim_run = $(orfs_top) PART_VIEW_DIR=$(abspath $(PART_VIEWS)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_trunk_trim.tcl STAGE_NAME=5_3_trunk_trim PREVIOUS_STAGE=5_2_drt
 
 .PHONY: trim-top
 trim-top: route-top
 	@$(STAGE) --name osudm_top/5_3_trunk_trim --stamp $(TOP_BUILD)/5_3_trunk_trim.hash --output $(TOP_BUILD)/5_3_trunk_trim.odb \
-	  --input $(TOP_BUILD)/5_2_drt.hash flow/scripts/top_trunk_trim.tcl $(TOP_STAGE_INPUTS) \
+	  --input $(TOP_BUILD)/5_2_drt.hash flow/scripts/top_trunk_trim.tcl flow/scripts/trunk_trim_sta.tcl $(TOP_STAGE_INPUTS) \
+	    $(addprefix $(PART_VIEWS)/,osudm_part.v osudm_part_SS.spef osudm_part_FF.spef) \
 	  --setting "DONT_USE_CELLS=$(FLOW_DONT_USE)" --setting "THREADS=$(FLOW_THREADS)" \
-	  --tool openroad -- \
-	  bash -c '$(foreach step,measure verify,$(foreach corner,slow fast,\
-	    $(trim_run) CORNERS=$(corner) TRIM_STEP=$(step) RUN_LOG_NAME_STEM=5_3_trunk_trim_$(step)_$(corner) &&)) \
-	    $(trim_run) TRIM_STEP=apply RUN_LOG_NAME_STEM=5_3_trunk_trim'
+	  --tool openroad --tool sta -- \
+	  $(orfs_top) PART_VIEW_DIR=$(abspath $(PART_VIEWS)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    TRIM_SLOW_LIBS="$(call sta_libs,func_slow,osudm_part osudm_top)" TRIM_FAST_LIBS="$(call sta_libs,func_fast,osudm_part osudm_top)" \
+	    TRIM_SDC=$(abspath $(CONSTRAINTS))/osudm_top/func.sdc \
+	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_trunk_trim.tcl RUN_LOG_NAME_STEM=5_3_trunk_trim \
+	    STAGE_NAME=5_3_trunk_trim PREVIOUS_STAGE=5_2_drt
 
 # the sign-off configuration names the final layout without its stage number
 final-top: $(if $(TOP_TRUNK_TRIM),trim-top,route-top)

@@ -26,6 +26,7 @@ GRADE_SIGNOFF_TOP ?= build/signoff/osudm_top_$(GRADE)
 GRADE_PART_BUILD ?= build/osudm_part_$(GRADE)
 GRADE_TOP_BUILD ?= build/osudm_top_$(GRADE)
 GRADE_HANDOFF ?= $(HANDOFF_ROOT)/$(GRADE)
+GRADE_STA ?= build/sta_$(GRADE)
 grade_vars = PART_TOML=signoff/osudm_part_$(GRADE).toml TOP_TOML=signoff/osudm_top_$(GRADE).toml PART_FLOW=osudm_part_$(GRADE) TOP_FLOW=osudm_top_$(GRADE) CONSTRAINTS=constraints/grade_$(GRADE) \
 	STA_CONSTRAINTS=constraints/grade_$(GRADE) \
 	PART_FILES="$(call design_list,$(GRADE_DESIGNS)/osudm_part.json,files)" \
@@ -36,7 +37,7 @@ grade_vars = PART_TOML=signoff/osudm_part_$(GRADE).toml TOP_TOML=signoff/osudm_t
 	HANDOFF_HOME=$(GRADE_HANDOFF) PART_VIEWS=$(GRADE_HANDOFF)/osudm_part \
 	PART_SIGNOFF=$(GRADE_SIGNOFF_PART) TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP) \
 	PART_OUT=$(GRADE_SIGNOFF_PART) TOP_OUT=$(GRADE_SIGNOFF_TOP) \
-	SCAN_BUILD=build/scan_$(GRADE) STA_BUILD=build/sta_$(GRADE) REPORTS=build/reports_$(GRADE) \
+	SCAN_BUILD=build/scan_$(GRADE) STA_BUILD=$(GRADE_STA) REPORTS=build/reports_$(GRADE) \
 	FOURSTATE_OUT=build/fourstate_$(GRADE) FOURSTATE_DESIGNS=$(GRADE_DESIGNS) BUDGETS_BUILD=build/budgets_$(GRADE)
 
 %-$(GRADE): grade-designs

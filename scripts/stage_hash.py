@@ -8,7 +8,7 @@ import sys
 
 
 def tool_version(tool):
-    flags = {"yosys": ["-V"], "openroad": ["-version"], "klayout": ["-v"]}
+    flags = {"yosys": ["-V"], "openroad": ["-version"], "klayout": ["-v"], "sta": ["-version"]}
     result = subprocess.run([tool, *flags.get(tool, ["--version"])],
                             capture_output=True, text=True, check=True)
     return result.stdout.strip()

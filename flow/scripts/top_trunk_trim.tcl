@@ -1,66 +1,33 @@
 source $::env(PROJECT_ROOT)/flow/scripts/top_open.tcl
 
 read_previous_stage
-set ::clock_tree_built 1
-read_top_constraints
-
 set block [ord::get_db_block]
-set step $::env(TRIM_STEP)
 set slower_buffer BUFx16f_ASAP7_75t_L
-set partitions [lsort -dictionary [lmap inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  $inst getName
-}]]
-
-proc arrival {pin clock corner} {
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-  if {![dict exists $times $clock $corner]} {
-    error "no $clock arrival at $pin"
-  }
-  return [sta::time_sta_ui [dict get $times $clock $corner]]
-}
-
-proc offset {partition corner} {
-  expr {[arrival $partition/clk_ctrl clk_ctrl $corner] - [arrival $partition/clk_core clk_core $corner]}
-}
 
 # the trunks' SLVT repeaters, each of which may go to LVT once
-proc candidates {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "BUFx16f_ASAP7_75t_SL" && [regexp {^clk_(core|ctrl)_(trunk|root)} [$inst getName]]} {
-      lappend found [$inst getName]
-    }
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "BUFx16f_ASAP7_75t_SL" && [regexp {^clk_(core|ctrl)_(trunk|root)} [$inst getName]]} {
+    lappend candidates [$inst getName]
   }
-  return [lsort $found]
 }
+set candidates [lsort $candidates]
 
-proc offsets {corner} {
-  global partitions
-  return [lmap partition $partitions { offset $partition $corner }]
-}
-
-proc largest {values} {
-  return [tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }]]
-}
-
-# the largest offset, with a twentieth of the mean one to settle ties between swaps
-proc score {values} {
-  set magnitudes [lmap value $values { expr {abs($value)} }]
-  return [expr {[largest $values] + 0.05 * [tcl::mathop::+ {*}$magnitudes] / [llength $magnitudes]}]
-}
-
-proc swap {name master_name} {
-  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master_name]
-}
-
-proc write_rows {file rows} {
-  set out [open [stage_path $file] w]
-  foreach row $rows {
-    puts $out $row
+# the offsets are timed by sta on the whole block, one corner a session, as the clock report times them
+write_verilog [stage_path trunk_trim_top.v]
+proc timed {step corner {chosen {}}} {
+  set ::env(TRIM_STEP) $step
+  set ::env(TRIM_CORNER) $corner
+  set ::env(TRIM_LIBS) $::env(TRIM_[string toupper $corner]_LIBS)
+  set ::env(TRIM_DIR) $::env(LEVEL_DIR)
+  set ::env(TRIM_PART_VIEWS) $::env(PART_VIEW_DIR)
+  set ::env(TRIM_TOP_SPEF) [stage_path $::env(PREVIOUS_STAGE).spef]
+  set ::env(TRIM_CANDIDATES) $::candidates
+  set ::env(TRIM_CHOSEN) $chosen
+  set log [stage_path trunk_trim_${step}_$corner.log]
+  if {[catch {exec sta -no_splash -exit $::env(PROJECT_ROOT)/flow/scripts/trunk_trim_sta.tcl > $log 2>@1} message]} {
+    error "the trim's $step session at $corner failed, see $log: $message"
   }
-  close $out
 }
 
 proc read_rows {file} {
@@ -73,100 +40,67 @@ proc read_rows {file} {
   return $found
 }
 
-proc rounded {values} {
-  return [lmap value $values { format %.2f $value }]
+proc largest {values} {
+  return [tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }]]
 }
 
-if {$step in {measure verify}} {
-  if {[llength $::env(CORNERS)] != 1} {
-    error "the trim reads one corner a session, not $::env(CORNERS)"
-  }
-  set corner $::env(CORNERS)
-  read_spef [stage_path $::env(PREVIOUS_STAGE).spef]
+# the largest offset, with a twentieth of the mean one to settle ties between swaps
+proc score {values} {
+  set magnitudes [lmap value $values { expr {abs($value)} }]
+  return [expr {[largest $values] + 0.05 * [tcl::mathop::+ {*}$magnitudes] / [llength $magnitudes]}]
 }
 
-# each repeater's swap alone, as the change of every partition's offset
-if {$step eq "measure"} {
-  set base [offsets $corner]
-  set rows [list [list base {*}[rounded $base]]]
-  foreach name [candidates] {
-    swap $name $slower_buffer
-    lappend rows [list $name {*}[rounded [lmap after [offsets $corner] before $base { expr {$after - $before} }]]]
-    swap $name BUFx16f_ASAP7_75t_SL
-  }
-  write_rows trunk_trim_measure_$corner.tsv $rows
-  exit
-}
+# each repeater's swap alone at SS and FF
+timed measure slow
+timed measure fast
+set slow [read_rows trunk_trim_measure_slow.tsv]
+set fast [read_rows trunk_trim_measure_fast.tsv]
+set partitions [dict get $slow partitions]
 
 # a greedy choice on the sum of the single swaps' changes at both corners: each round keeps the swap that
 # lowers the largest offset over the partitions and corners most, until none lowers the score by 0.1 ps
-proc choose {} {
-  set slow [read_rows trunk_trim_measure_slow.tsv]
-  set fast [read_rows trunk_trim_measure_fast.tsv]
-  set current [concat [dict get $slow base] [dict get $fast base]]
-  set chosen {}
-  while {[llength $chosen] < 12} {
-    set best ""
-    set best_value [expr {[score $current] - 0.1}]
-    dict for {name change} $slow {
-      if {$name eq "base" || $name in $chosen} continue
-      set trial [lmap value $current delta [concat $change [dict get $fast $name]] { expr {$value + $delta} }]
-      if {[score $trial] < $best_value} {
-        set best $name
-        set best_value [score $trial]
-        set best_offsets $trial
-      }
+set current [concat [dict get $slow base] [dict get $fast base]]
+set chosen {}
+while {[llength $chosen] < 12} {
+  set best ""
+  set best_value [expr {[score $current] - 0.1}]
+  foreach name $candidates {
+    if {$name in $chosen} continue
+    set trial [lmap value $current delta [concat [dict get $slow $name] [dict get $fast $name]] { expr {$value + $delta} }]
+    if {[score $trial] < $best_value} {
+      set best $name
+      set best_value [score $trial]
+      set best_offsets $trial
     }
-    if {$best eq ""} break
-    lappend chosen $best
-    set current $best_offsets
   }
-  write_rows trunk_trim_choice.tsv [list [list swaps {*}$chosen] [list predicted {*}[rounded $current]]]
+  if {$best eq ""} break
+  lappend chosen $best
+  set current $best_offsets
 }
 
-# the chosen swaps timed together, one corner a session
-if {$step eq "verify"} {
-  if {$corner eq "slow"} {
-    choose
-  }
-  foreach name [dict get [read_rows trunk_trim_choice.tsv] swaps] {
-    swap $name $slower_buffer
-  }
-  write_rows trunk_trim_verify_$corner.tsv [list [list after {*}[rounded [offsets $corner]]]]
-  exit
-}
+# the chosen swaps timed together; they stand only if they lower the larger offset of the two corners
+timed verify slow $chosen
+timed verify fast $chosen
+set before [concat [dict get $slow base] [dict get $fast base]]
+set after [concat [dict get [read_rows trunk_trim_verify_slow.tsv] after] [dict get [read_rows trunk_trim_verify_fast.tsv] after]]
+set keep [expr {[llength $chosen] > 0 && [largest $after] < [largest $before]}]
 
-# the swaps stand only if, timed together, they lower the larger offset of the two corners
-if {$step ne "apply"} {
-  error "TRIM_STEP is $step, not measure, verify or apply"
-}
-set before {}
-set after {}
-foreach corner {slow fast} {
-  dict set before $corner [dict get [read_rows trunk_trim_measure_$corner.tsv] base]
-  dict set after $corner [dict get [read_rows trunk_trim_verify_$corner.tsv] after]
-}
-set choice [read_rows trunk_trim_choice.tsv]
-set chosen [dict get $choice swaps]
-set worst_before [largest [concat {*}[dict values $before]]]
-set worst_after [largest [concat {*}[dict values $after]]]
-set keep [expr {[llength $chosen] > 0 && $worst_after < $worst_before}]
-
+set count [llength $partitions]
 set report [open [stage_path $::env(STAGE_NAME).rpt] w]
-puts $report "offset of clk_ctrl against clk_core at each partition's pins, in ps"
+puts $report "offset of clk_ctrl against clk_core behind each partition's clock pins, latest arrival, in ps"
 puts $report [format "%-9s %8s %8s %8s %8s" partition "SS" "SS trim" "FF" "FF trim"]
-foreach partition $partitions slow_before [dict get $before slow] slow_after [dict get $after slow] \
-    fast_before [dict get $before fast] fast_after [dict get $after fast] {
-  puts $report [format "%-9s %8.1f %8.1f %8.1f %8.1f" $partition $slow_before $slow_after $fast_before $fast_after]
+for {set index 0} {$index < $count} {incr index} {
+  puts $report [format "%-9s %8.1f %8.1f %8.1f %8.1f" [lindex $partitions $index] \
+    [lindex $before $index] [lindex $after $index] [lindex $before [expr {$index + $count}]] [lindex $after [expr {$index + $count}]]]
 }
 puts $report [format "largest offset %.1f ps before, %.1f ps with the swaps to %s (%.1f ps predicted): %s" \
-  $worst_before $worst_after $slower_buffer [largest [dict get $choice predicted]] [expr {$keep ? "kept" : "not kept"}]]
+  [largest $before] [largest $after] $slower_buffer [largest $current] [expr {$keep ? "kept" : "not kept"}]]
 puts $report "swaps: [expr {[llength $chosen] ? [join $chosen {, }] : {none}}]"
 close $report
 puts [exec cat [stage_path $::env(STAGE_NAME).rpt]]
 if {$keep} {
   foreach name $chosen {
-    swap $name $slower_buffer
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $slower_buffer]
   }
 }
 
