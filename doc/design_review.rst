@@ -233,7 +233,7 @@ The grade's plan (plan, section Speed grade 1.25 GHz) was reviewed twice in the 
    * - F1
      - A flavour swap of a trunk repeater is a step of 6.0 to 13.6 ps at SS, larger than the 3 ps threshold of the first trim rule. ``u_part3`` at -3.1 ps would have gone to +2.9 or +5.1 ps and back, a partition at -3.5 ps could have reached +10.1 ps after an RVT swap, and an RVT ``BUFx16f`` passes the 60 ps clock-pin slew at TT from about 83 fF.
      - serious
-     - LVT only, each repeater once. Every swap is timed alone at SS and at FF, one corner a session, a greedy choice on the sum lowers the largest offset of both corners, and the chosen swaps are timed together and applied only if they lower it. On a copy of revision A's routed top the trim took 16.2 ps to 6.1 ps.
+     - LVT only, each repeater once. Every swap is timed alone at SS and at FF on the whole block as the clock report times it, one corner a session, a greedy choice on the sum lowers the largest offset of both corners, and the chosen swaps are timed together and applied only if they lower it. On the routed top of grade_top_first the trim read 9.3 ps before and 5.9 ps after two swaps.
      - ``make clock-top-1250`` at every corner, with its 10 ps trunk and 60 ps slew limits
    * - F2
      - The 378.9 ps of ``rst_core_n`` was measured from the band stage beside the partition, which the reset patch no longer uses. The pin is now fed from the stage one partition pitch (85.968 um) further west.

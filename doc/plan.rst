@@ -547,6 +547,6 @@ Clock tree and trunks
 
 The insertion caps stay at 595 ps on ``clk_core`` and 714 ps on ``clk_ctrl``, with 100 ps of skew in each domain. At 1.125 GHz the core insertion was 573.4 ps, of which about 360 ps is the trunk to the partition pins. The grade's partition tree is built as at 1.125 GHz, so the same trunk keeps the same margin.
 
-Design review R10 allows 10 ps between the two trunks at each partition's clock pins, and the grade aims at 5 ps. At 1.125 GHz the core trunk's arrival fell by about 7 ps from partition 0 to partition 7 while the control trunk's stayed within 2 ps, so a single root offset cannot bring every partition within 5 ps. The grade's trunks are therefore built and balanced at the root as at 1.125 GHz, and then trimmed on the routed top by ``make trim-top``. A swap of a trunk repeater from SLVT to LVT in the same ``BUFx16f`` footprint keeps its outline and pins, so the routed wires and their parasitics stand. On revision A's routed top a swap slowed its trunk by about 4 ps at SS and 1.4 ps at FF, so a swap corrects SS about three times as much as FF while the offsets at FF are about 80% of those at SS. The trim therefore judges both corners. Sessions of one corner each time every repeater's swap alone, a greedy choice on the sum of those changes lowers the largest offset over the partitions and both corners, and the chosen swaps are timed together at SS and FF and applied only if they lower it. A repeater is swapped at most once and never to RVT, whose slew at TT passes the 60 ps clock-pin limit from about 83 fF. On a scratch copy of revision A's routed top the trim took the largest offset from 16.2 ps to 6.1 ps with seven swaps, against 5.9 ps predicted. An LVT driver adds a little slew at the partition pins, whose trees were built against the SLVT one, and ``make clock-top-1250`` measures the trunks and the clock slew at every corner and fails above 10 ps or 60 ps.
+Design review R10 allows 10 ps between the two trunks at each partition's clock pins, and the grade aims at 5 ps. At 1.125 GHz the core trunk's arrival fell by about 7 ps from partition 0 to partition 7 while the control trunk's stayed within 2 ps, so a single root offset cannot bring every partition within 5 ps. The grade's trunks are therefore built and balanced at the root as at 1.125 GHz, and then trimmed on the routed top by ``make trim-top``. A swap of a trunk repeater from SLVT to LVT in the same ``BUFx16f`` footprint keeps its outline and pins, so the routed wires and their parasitics stand. The offsets are timed as ``make clock-top`` times them, at the first cell behind each partition's clock pins with the partitions flat and their parasitics, in sta sessions of one corner each. Every repeater's swap is timed alone at SS and FF, a greedy choice on the sum of those changes lowers the largest offset over the partitions and both corners, and the chosen swaps are timed together and applied only if they lower it. A repeater is swapped at most once and never to RVT, whose slew at TT passes the 60 ps clock-pin limit from about 83 fF. A swap moves the offset at FF about half as far as at SS, while the offsets themselves are close at both corners, so the trim balances the two corners rather than zeroing either. On the routed top of run grade_top_first it read 9.3 ps before and 5.9 ps after two swaps, as predicted. Timed at the partition pins on the top's own views, as a first form of the trim did, the control trunk read about 8 ps earlier than the clock report reads it, and that trim pushed five partitions past 10 ps (runs/grade_top_first.rst).
 
 Every figure of this section that a run measures is given with the run's record in ``runs/``.

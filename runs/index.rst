@@ -207,6 +207,46 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 436.45 mW at TT (A)
+   * - `grade_first_route <grade_first_route.rst>`_
+     - 1.25 GHz grade, revision C from synthesis at 800 ps with the 1.125 GHz settings: met at placement (+5.9 ps), routed; sign-off found the reset fan-out short against the measured budgets and the crossings from the scan inputs unbounded
+     - -204.0 ps (sign-off, reset fan-out)
+     - 73.8 ns
+     - +6.0 ps
+     - 0
+     - 0
+     - 59.91 mW at TT
+   * - `grade_second_route <grade_second_route.rst>`_
+     - the grade with the reset stage in the partition and measured budgets: equivalence, gate simulation and crossings pass; the scan inputs' hold multiplier counted the launching clock
+     - +5.1 ps
+     - 0
+     - -778.2 ps (four scan inputs), +3.6 ps elsewhere
+     - 0
+     -
+     -
+   * - `grade_third_route <grade_third_route.rst>`_
+     - the grade's partition from the committed constraints: SIGNOFF PASS osudm_part_1250, record written
+     - +20.9 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 59.87 mW at TT
+   * - `grade_top_first <grade_top_first.rst>`_
+     - the grade's top on grade_third_route's views: SIGNOFF PASS osudm_top_1250, record written; flat timing passes; trunks 14.2 ps apart at SS after the first trim (R10 missed), 5.9 ps predicted and read on a copy with the trim on the whole block
+     - 0 ps (latch borrowing)
+     - 0
+     - +11.4 ps
+     - 0
+     - 0
+     - 484.71 mW at TT
+   * - `grade_fourth_route <grade_fourth_route.rst>`_
+     - the grade's partition with the control root's overshoot rule: control tree -2.8 ps from the core tree (24.7 ps before); every layout check passes
+     - +15.6 ps
+     - 0
+     - +7.8 ps
+     - 0
+     - 0
+     - 59.87 mW at TT
    * - `function_checks <function_checks.rst>`_
      - RTL
      -
