@@ -1,6 +1,6 @@
 # OSU frame delineator and demapper
 
-`osudm_top` takes eight ODU streams from the framer, one per line port, and hands the payload of every OSU frame of an enabled connection to the cross-connect. Each stream is served by one copy of the partition `osudm_part`, which removes the ODU and OPU overhead, finds the 192-byte OSU frames, checks each header's CRC, looks the connection label up in tables of 512 connections, checks the sequence number and sends the realigned payload out tagged with the connection ID and error flags. The top holds the AXI4-Lite slave, the spine that carries host accesses to the partitions, and alarm and interrupt collection. The kit is ASAP7, the core clock is 1.125 GHz and the control clock is half of it.
+`osudm_top` takes eight ODU streams from the framer, one per line port, and hands the payload of every OSU frame of an enabled connection to the cross-connect. Each stream is served by one copy of the partition `osudm_part`, which removes the ODU and OPU overhead, finds the 192-byte OSU frames, checks each header's CRC, looks the connection label up in tables of 512 connections, checks the sequence number and sends the realigned payload out tagged with the connection ID and error flags. The top holds the AXI4-Lite slave, the spine that carries host accesses to the partitions, and alarm and interrupt collection. The kit is ASAP7, the core clock is 1.125 GHz and the control clock is half of it. A speed grade at 1.25 GHz is being closed (section Speed grade 1.25 GHz).
 
 ![signed-off partition](runs/part_signed_off.png)
 
@@ -160,7 +160,7 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the model's tests, the four-state runs (and the runs that must fail), the testbench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with the floorplan check, `signoff run --early` on the placed partition and the top's netlist, the 1.25 GHz grade's benches at its period (`signoff run --only lock,design,bench` at both levels) and its partition through global placement with `signoff run --early`, and the ECO benches (`make eco-bench`) |
-| `make signoff` | revisions A, B and C from a clean checkout to GDS at both levels, the sign-off command on each of the six configurations with `--release`, which compares every figure with its record in `runs/signoff.csv`, and every own check of each revision, in three lanes side by side; 4 h 35 min on 15 cores in release_1_1_1, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=top` judges one level again |
+| `make signoff` | revisions A, B and C and the 1.25 GHz grade from a clean checkout to GDS at both levels, the sign-off command on each of the eight configurations with `--release` (`GRADE_SIGNOFF_FLAGS` sets the grade's own flags), which compares every figure with its record in `runs/signoff.csv`, and every own check of each revision and of the grade, in four lanes side by side; 4 h 35 min on 15 cores for the six configurations of release_1_1_1, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=grade` builds and judges the grade alone |
 | `make final-part` | the partition through placement, clock trees, routing and the final database and GDS in `build/osudm_part/` |
 | `make handoff` | the hand-off views of every revision and level in `build/handoff/<revision>/<level>/`, `make handoff-diff` to compare them file by file, and `make handoff-arcs` to report how far the Liberty arcs and areas of B and C move against A's (doc/integration.rst) |
 | `make final-top` | the top from its netlist to GDS, with the partition from its views |
