@@ -407,6 +407,21 @@ revisions; the others are those of revision A below.
        from zeros and one reset, by ABC's PDR on a miter (``tests/formal/delineator_miter.sv``), in under
        3 minutes. ``make mutant-proof-bad`` inverts bit 0 in its place, and the proof must fail.
 
+Speed grade 1.25 GHz
+--------------------
+
+The grade runs revision C's bench unchanged. Its design files, written by ``make grade-designs``, carry revision C's
+run list and run time, and the sign-off command applies the grade's period of 0.8 ns to every run, so the bench,
+gate-level, coverage and mutant checks and the power workload all run at 1.25 GHz. The grade's RTL patch moves the
+core reset's last stage into each partition and keeps the release on the same edge, so the reset runs count the
+same cycles, and the bench figures are revision C's (23.872 bytes a cycle, 9 cycles of latency, 12,487 cycles of
+workload, runs grade_third_route and grade_top_first). Sign-off's ``equiv`` and ``rtl`` checks compare the netlists
+with the patched RTL. In runs grade_third_route and grade_top_first the partition draw caught 30 of 30 mutants and
+the top draw 29 of 30, whose survivor is mutant 2 of the top draws of B and C above, in the delineator that the grade
+keeps unchanged. Control mutants were 20 of 20 and coverage 100% at both levels. The four-state runs of the grade's
+RTL and routed partition (``make fourstate-1250``, ``make fourstate-netlist-1250``) pass. ``make ci`` runs the
+grade's benches at both levels.
+
 Mutants
 -------
 
