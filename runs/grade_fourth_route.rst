@@ -42,7 +42,16 @@ configuration has no row in ``runs/signoff.csv``.
      - 0.729%, 59.87 mW
      - 0.729%, 59.87 mW
 
-This partition is not yet under the grade's top: grade_top_first was built on grade_third_route's views, and
-the next top takes this one's.
+The partition was then moved into the grade's build folder and judged by its own configuration with the
+record written (``signoff run signoff/osudm_part_1250.toml -j 4 --record``)::
+
+   SIGNOFF PASS osudm_part_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.015602 hold_slack_ns=0.007788 power_mw=59.867
+
+Its own checks pass: 8 chains of 2,890 flops, the scan inputs, 46.08% starting utilization, 10 SLVT cells
+(0.05%), the four-state run of the routed netlist, 245.1 ps of worst slew, and the path lists with the
+position loop at +212.5 ps (the input ports +15.6 ps, the SRAM read +23.0 ps, network 3 +49.0 ps and the
+reset fan-out +164.7 ps). grade_top_first was built on grade_third_route's views; the next top takes this
+partition's.
 
 .. image:: grade_fourth_route.png
