@@ -247,6 +247,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 59.87 mW at TT
+   * - `grade_top_second <grade_top_second.rst>`_
+     - the grade's top on grade_fourth_route with the trim on the whole block: SIGNOFF PASS osudm_top_1250, record written; trunks -4.9 to +5.0 ps (R10 met), flat timing passes; the top's Liberty views fail the view check at TT
+     - 0 ps (latch borrowing)
+     - 0
+     - +7.4 ps
+     - 0
+     - 0
+     - 484.71 mW at TT
    * - `function_checks <function_checks.rst>`_
      - RTL
      -

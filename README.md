@@ -115,41 +115,41 @@ The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so 
 
 The grade implements revision C's function again from synthesis at `clk_core` = 800 ps and `clk_ctrl` = 1,600 ps, in the same partition and top outlines (plan, section Speed grade 1.25 GHz). Its RTL is revision C's with one patch, `grade/1250_rtl.patch`, which moves the last stage of the core reset pipeline from the top's band into each partition, so that the reset reaches the same logic on the same edge while its fan-out starts from a flop beside it. Its partition budgets are the top's side of each path as measured on revision A's routed top (`make top-side-delays`), and its top trims the two clock trunks after routing (`make trim-top`). Its configurations are `signoff/osudm_part_1250.toml` and `signoff/osudm_top_1250.toml`, whose limits are the specification's for the grade, and its builds are `make TARGET-1250`.
 
-The grade is not signed off yet and is not part of a release. Both of its configurations pass the sign-off command, the partition in run `grade_third_route` and the top built on it in run `grade_top_first`, but three own checks are open (`signoff/pending` and below), and the grade's layouts have not yet been built by `make signoff` from a clean checkout.
+The grade is not signed off yet and is not part of a release. Both of its configurations pass the sign-off command, the partition in run `grade_fourth_route` and the top built on it in run `grade_top_second`, each with its record in `runs/signoff.csv`, but two own checks are open (`signoff/pending` and below), and the grade's layouts have not yet been built by `make signoff` from a clean checkout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput, latency | at least 23.8 bytes a cycle, at most 13 cycles | 23.872, 9 | bench at 800 ps, grade_third_route |
-| mutants, coverage (partition) | 26 of 30 and 14 of 20, 90% | 30 of 30 and 20 of 20, 100% of lines and branches | grade_third_route |
-| partition setup at SS, hold at FF | 0 or better | +20.9 ps, +7.3 ps | grade_third_route |
-| position loop setup at SS | at least 80 ps | +208.5 ps | `make paths-part-1250`, grade_third_route |
-| partition cells | at most 39,000 | 19,362 at synthesis, 20,981 placed | grade_third_route |
-| partition starting utilization | 46% | 46.08% | `make util-part-1250`, grade_third_route |
-| SLVT share, partition | at most 35% | 0.05% (10 cells) | `make slvt-part-1250`, grade_third_route |
-| partition tree at SS, insertion and skew | 595 ps, 100 ps | 203.3 ps, 22.0 ps | grade_third_route |
-| partition IR drop, static | 2% | 0.729% | grade_third_route |
-| partition slew | at most 320 ps | 248.0 ps at SS | `make slew-part-1250`, grade_third_route |
-| scan chains, partition | every scan flop | 8 chains, 2,890 of 2,890 | `make scan-part-1250`, grade_third_route |
-| power at TT, partition | | 59.87 mW | grade_third_route |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (`osudm_top_1250`) | grade_top_first |
-| top setup at SS, hold at FF | 0 or better | 0 ps (latch borrowing into the lockup latches), +11.4 ps | grade_top_first |
-| mutants, coverage (top) | 26 of 30 and 14 of 20, 90% | 29 of 30 and 20 of 20 (the survivor of B and C, proved by `make mutant-proof`), 100% | grade_top_first |
-| IR drop of both levels, VDD | at most 3% (2% and 1%) | 0.729% + 0.747% = 1.476% | `make ir-sum-1250`, grade_third_route and grade_top_first |
-| power at TT, top | | 484.71 mW | grade_top_first |
-| block insertion delay and skew, `clk_core` at SS | 595 ps, 100 ps | 581.3 ps, 83.1 ps | `make clock-top-1250`, grade_top_first |
-| block insertion delay and skew, `clk_ctrl` at SS | 714 ps, 100 ps | 586.5 ps, 40.6 ps | `make clock-top-1250`, grade_top_first |
-| trunks at each partition (design review R10) | within 10 ps, aim 5 ps | +4.6 to +14.2 ps at SS, -2.6 to +5.5 ps at FF: **missed** at five partitions | `make clock-top-1250`, grade_top_first |
-| top registers against partition registers (R7) | one mean arrival | -4.2 ps (both clocks) at SS, -5.8 ps at FF | `make clock-top-1250`, grade_top_first |
-| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing), +15.4 ps top to partition, +22.3 ps within a partition; hold +7.3 ps within a partition, +21.7 ps partition to top | `make flat-timing-1250`, grade_top_first |
-| top side of the partition budgets | within the partition's budgets | within them but `rx_*`: 141.6 ps against the 130 ps that 450 ps leaves beside the framer's 320 ps | `make top-side-delays-1250`, grade_top_first |
-| scan chains, whole block | every scan flop | 8 chains, 24,037 of 24,037 | `make scan-top-1250`, grade_top_first |
-| SLVT share, whole block | at most 35% | 0.09% (167 of 177,700 cells) | `make slvt-top-1250`, grade_top_first |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`osudm_part_1250`) | grade_fourth_route |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (`osudm_top_1250`), setup 0 ps (latch borrowing), hold +7.4 ps | grade_top_second |
+| throughput, latency | at least 23.8 bytes a cycle, at most 13 cycles | 23.872, 9 | bench at 800 ps, grade_fourth_route |
+| mutants, coverage, partition | 26 of 30 and 14 of 20, 90% | 30 of 30 and 20 of 20, 100% of lines and branches | grade_fourth_route |
+| mutants, coverage, top | 26 of 30 and 14 of 20, 90% | 29 of 30 and 20 of 20, 100% | grade_top_second |
+| partition setup at SS, hold at FF | 0 or better | +15.6 ps, +7.8 ps | grade_fourth_route |
+| position loop setup at SS | at least 80 ps | +212.5 ps | `make paths-part-1250`, grade_fourth_route |
+| partition cells | at most 39,000 | 19,362 at synthesis, 20,966 placed | grade_fourth_route |
+| partition starting utilization | 46% | 46.08% | `make util-part-1250`, grade_fourth_route |
+| SLVT share, partition and block | at most 35% | 0.05% (10 cells), 0.09% (163 cells) | `make slvt-part-1250`, `make slvt-top-1250`, grade_fourth_route and grade_top_second |
+| partition tree at SS, insertion and skew | 595 ps, 100 ps | 205.5 ps, 21.0 ps | grade_fourth_route |
+| partition control tree against core tree | within 20 ps | -2.8 ps at SS, -6.3 ps at FF | `make clock-part-1250`, grade_fourth_route |
+| partition slew | at most 320 ps | 245.1 ps at SS | `make slew-part-1250`, grade_fourth_route |
+| block insertion delay and skew, `clk_core` at SS | 595 ps, 100 ps | 579.5 ps, 83.7 ps | `make clock-top-1250`, grade_top_second |
+| block insertion delay and skew, `clk_ctrl` at SS | 714 ps, 100 ps | 553.5 ps, 63.2 ps | `make clock-top-1250`, grade_top_second |
+| trunks at each partition (design review R10) | within 10 ps, aim 5 ps | -4.9 to +5.0 ps at SS, -4.4 to +3.9 ps at FF | `make clock-top-1250`, grade_top_second |
+| top registers against partition registers (R7) | one mean arrival | -7.0 ps (core) and +1.1 ps (control) at SS | `make clock-top-1250`, grade_top_second |
+| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing), +37.6 ps top to partition, +7.0 ps within a partition; hold +2.2 ps within a partition, +11.5 ps partition to top | `make flat-timing-1250`, grade_top_second |
+| IR drop of both levels, VDD | at most 3% (2% and 1%) | 0.729% + 0.747% = 1.476% | `make ir-sum-1250`, grade_fourth_route and grade_top_second |
+| scan chains, partition and block | every scan flop | 8 chains, 2,890 and 24,037 flops | `make scan-part-1250`, `make scan-top-1250` |
+| top side of the partition budgets | within them | within them but `rx_*` 141.7 ps against 130 ps and `spine_req_*` 343.6 ps against 340 ps | `make top-side-delays-1250`, grade_top_second |
+| hand-off views of the top | `views.rpt` passes | **fails**: 1,747 setup arcs no faster at TT than at SS after the insertion | `make handoff-top-1250`, grade_top_second |
+| power at TT, partition and top | | 59.87 mW, 484.71 mW | grade_fourth_route, grade_top_second |
+
+The grade's first three partition runs are `grade_first_route` to `grade_third_route`, and `grade_top_first` was its first top, whose trim, timed on the top's own views, left the trunks 14.2 ps apart (runs/index.rst).
 
 Open in the grade, each also in `signoff/pending`:
 
-- The trunks of grade_top_first differ by up to 14.2 ps at SS against R10's 10 ps. Its trim had timed the offsets at the partition pins on the top's own views, about 8 ps from what the clock report reads at the first cell behind each pin, so it moved them the wrong way. The trim now times every swap on the whole block as the clock report does; on a copy of the same routed top its offsets before and after the swaps equal the clock report's to 0.1 ps (run grade_top_first). The top has not yet been built with it.
-- The partition's control tree arrives 24.7 ps after its core tree at SS (`make clock-part-1250`, limit 20 ps), since a fifth delay buffer at the control root overshot. The tree stage now stops before such an overshoot; revision A's partition rebuilt with it is byte for byte the released one. The partition built with it is grade_fourth_route.
-- The top's side of the `rx_*` paths took 141.6 ps on the grade's top, more than the 115.8 ps measured on revision A's, so the partition's 450 ps budget is 12 ps short of it; flat timing passes with 15.4 ps into `u_part0`.
+- The top's Liberty views fail the project's view check (`make handoff-top-1250`): the TT and FF views order the clock's longest and shortest tree paths the other way round from the SS view and from revision A's views, so 1,747 setup arcs read slower at TT than at SS once the insertion is added back. The cause is not yet found.
+- The top's side of the `rx_*` paths takes 141.7 ps, 11.7 ps more than the partition's 450 ps budget leaves beside the framer's 320 ps, and of `spine_req_*` 343.6 ps against 340 ps. Flat timing passes; the partition's budgets have to be derived again from this top, or the top's hold buffers on `rx_*` moved inside the partition.
+- The grade's layouts have not been built by `make signoff` from a clean checkout, their sums are not in `runs/layout_checksums.txt`, and release 1.2 has not been made.
 
 ## Tools
 
