@@ -52,9 +52,12 @@ $(HANDOFF_PART)/osudm_part.lef $(HANDOFF_PART)/osudm_part.v $(HANDOFF_CORNERS:%=
 
 # timing views, a session for each corner
 $(HANDOFF_PART)/osudm_part_%.lib: $(HANDOFF_PART)/osudm_part_%.spef flow/scripts/handoff_timing.tcl \
-		$(PART_SDC) scripts/sort_liberty_arcs.py
+		$(PART_SDC) scripts/sort_liberty_arcs.py scripts/clock_tree_paths.py
 	$(call handoff_session,osudm_part,$(PART_FINAL_ODB),handoff_timing,timing_$*,HANDOFF_CORNER=$* \
-	  HANDOFF_SDC=$(abspath $(CONSTRAINTS))/osudm_part/func.sdc) || \
+	  HANDOFF_SDC=$(abspath $(CONSTRAINTS))/osudm_part/func.sdc \
+	  HANDOFF_SINKS=$(abspath $(HANDOFF_HOME))/work/osudm_part/osudm_part_$*.sinks) || \
+	  { rm -f $@; exit 1; }
+	$(PYTHON) scripts/clock_tree_paths.py --view $@ --sinks $(HANDOFF_HOME)/work/osudm_part/osudm_part_$*.sinks || \
 	  { rm -f $@; exit 1; }
 	$(PYTHON) scripts/sort_liberty_arcs.py $@ || { rm -f $@; exit 1; }
 
@@ -94,10 +97,13 @@ $(HANDOFF_TOP)/osudm_top.lef $(HANDOFF_TOP)/osudm_top.v $(HANDOFF_CORNERS:%=$(HA
 
 $(HANDOFF_TOP)/osudm_top_%.lib: $(HANDOFF_TOP)/osudm_top_%.spef $(PART_VIEWS)/osudm_part_%.lib \
 		flow/scripts/handoff_timing.tcl $(TOP_SDC) \
-		scripts/sort_liberty_arcs.py
+		scripts/sort_liberty_arcs.py scripts/clock_tree_paths.py
 	$(call handoff_session,osudm_top,$(TOP_FINAL_ODB),handoff_timing,timing_$*,HANDOFF_CORNER=$* \
-	  HANDOFF_SDC=$(abspath $(CONSTRAINTS))/osudm_top/func.sdc) || \
+	  HANDOFF_SDC=$(abspath $(CONSTRAINTS))/osudm_top/func.sdc \
+	  HANDOFF_SINKS=$(abspath $(HANDOFF_HOME))/work/osudm_top/osudm_top_$*.sinks) || \
 	  { rm -f $@; exit 1; }
+	$(PYTHON) scripts/clock_tree_paths.py --view $@ --sinks $(HANDOFF_HOME)/work/osudm_top/osudm_top_$*.sinks \
+	  --block-view $(PART_VIEWS)/osudm_part_$*.lib || { rm -f $@; exit 1; }
 	$(PYTHON) scripts/sort_liberty_arcs.py $@ || { rm -f $@; exit 1; }
 
 $(HANDOFF_TOP)/osudm_top_%.sdc: $(HANDOFF_TOP)/osudm_top_SS.spef $(PART_VIEWS)/osudm_part_SS.lib $(PART_VIEWS)/osudm_part_FF.lib \
@@ -168,3 +174,32 @@ handoff-arcs:
 	  done; \
 	done; \
 	cat $(HANDOFF_ROOT)/arcs.rpt
+
+# the view check on bad inputs, each of which must fail it (status 1) with its own message: the partition's
+# SS and TT views given the other way round, and its FF view with the max and min clock tree paths swapped, as
+# the top's views of release 1.1.1 stood
+VIEWS_BAD = build/views_bad
+.PHONY: views-bad
+views-bad: $(HANDOFF_CORNERS:%=$(HANDOFF_PART)/osudm_part_%.lib)
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	sed -e 's/timing_type : max_clock_tree_path;/timing_type : swapped_clock_tree_path;/' \
+	    -e 's/timing_type : min_clock_tree_path;/timing_type : max_clock_tree_path;/' \
+	    -e 's/timing_type : swapped_clock_tree_path;/timing_type : min_clock_tree_path;/' \
+	    $(HANDOFF_PART)/osudm_part_FF.lib > $(VIEWS_BAD)/osudm_part_FF.lib
+	@status=0; $(PYTHON) scripts/check_views.py --view SS $(HANDOFF_PART)/osudm_part_TT.lib \
+	    --view TT $(HANDOFF_PART)/osudm_part_SS.lib --view FF $(HANDOFF_PART)/osudm_part_FF.lib --setup \
+	    --report $(VIEWS_BAD)/corners.rpt > /dev/null || status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL .* arcs are no faster at TT than at SS" $(VIEWS_BAD)/corners.rpt; then \
+	    echo "views-bad: the SS and TT views given the other way round fail as expected"; \
+	  else \
+	    echo "views-bad: status $$status on the SS and TT views given the other way round, not the expected failure"; exit 1; \
+	  fi
+	@status=0; $(PYTHON) scripts/check_views.py --view SS $(HANDOFF_PART)/osudm_part_SS.lib \
+	    --view TT $(HANDOFF_PART)/osudm_part_TT.lib --view FF $(VIEWS_BAD)/osudm_part_FF.lib \
+	    --report $(VIEWS_BAD)/tree.rpt > /dev/null || status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL FF view: clk_core rising min clock tree path .* above the max" $(VIEWS_BAD)/tree.rpt; then \
+	    echo "views-bad: the swapped clock tree paths fail as expected"; \
+	  else \
+	    echo "views-bad: status $$status on the swapped clock tree paths, not the expected failure"; exit 1; \
+	  fi

@@ -36,6 +36,7 @@ def read_view(path):
     arcs = {}
     setups = {}
     insertions = {}
+    earliest = {}
     pins = {}
     timed = set()
     for pin, body in re.findall(r'\n    pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.DOTALL):
@@ -47,6 +48,12 @@ def read_view(path):
                          r'\s*cell_fall\(\w+\) \{\s*values\("([^"]*)"\);', body)
         if tree:
             insertions[pin] = {"rising": max(numbers(tree.group(1))), "falling": max(numbers(tree.group(2)))}
+        early = re.search(r'timing_type : min_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]*)"\);\s*\}'
+                          r'\s*cell_fall\(\w+\) \{\s*values\("([^"]*)"\);', body)
+        if early:
+            earliest[pin] = {"rising": min(numbers(early.group(1))), "falling": min(numbers(early.group(2)))}
+        if bool(tree) != bool(early):
+            raise ValueError(f"{path}: {pin} has only one of the max and min clock tree paths")
         for related, kind, tables in re.findall(
                 r'related_pin : "([^"]+)";\s*timing_type : (\w+);(.*?)\n      \}', body, re.DOTALL):
             if kind in ("setup_rising", "setup_falling"):
@@ -65,7 +72,8 @@ def read_view(path):
     if not arcs:
         raise ValueError(f"{path}: no clock-to-output arc")
     return {"voltage": float(voltage.group(1)), "cell": cell.group(1), "arcs": arcs, "setups": setups,
-            "insertions": insertions, "pins": pins, "timed": timed}
+            "insertions": insertions, "earliest": earliest, "pins": pins,
+            "timed": timed}
 
 
 # time that the data needs inside the block once the clock edge has reached its registers
@@ -219,6 +227,14 @@ def main():
         voltage, arcs = view["voltage"], view["arcs"]
         if abs(voltage - VOLTAGES[corner]) > 0.005:
             fail(f"{corner} view is characterised at {voltage} V, not {VOLTAGES[corner]} V")
+        # the insertion of each clock pin runs from its earliest sink to its latest
+        for clock_pin, latest in sorted(view["insertions"].items()):
+            for edge in ("rising", "falling"):
+                low, high = view["earliest"][clock_pin][edge], latest[edge]
+                if low > high:
+                    fail(f"{corner} view: {clock_pin} {edge} min clock tree path {low:.1f} ps above the max, {high:.1f} ps")
+                else:
+                    lines.append(f"{corner}: {clock_pin} {edge} clock tree paths {low:.1f} to {high:.1f} ps")
         pin, clock = max(arcs, key=arcs.get)
         lines.append(f"{corner}: worst clock-to-output {arcs[(pin, clock)]:.1f} ps at {LOAD_FF:g} fF "
                      f"({pin} from {clock}), {len(arcs)} arcs")

@@ -93,6 +93,7 @@ part_checks() {
   step scan-inputs-bad make scan-inputs-bad
   step checksums-bad make checksums-bad
   step paths-part-bad make paths-part-bad
+  step views-bad make views-bad
   step part-image make part-image
 }
 
