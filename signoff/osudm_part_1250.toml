@@ -55,7 +55,7 @@ reason = "the partition has no clock gate or reset synchronizer, so test mode ha
 [[timing.port]]
 name = "rx_*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = "tx_*"
@@ -71,12 +71,12 @@ input_ns = [0.0, 0.45]
 [[timing.port]]
 name = "rst_ctrl_n"
 modes = ["func"]
-input_ns = [0.0, 0.34]
+input_ns = [0.0, 0.37]
 
 [[timing.port]]
 name = "spine_req_*"
 modes = ["func"]
-input_ns = [0.0, 0.34]
+input_ns = [0.0, 0.37]
 
 [[timing.port]]
 name = "spine_rsp_*"
