@@ -470,7 +470,7 @@ Setup is timed at SS with 5% OCV and 27 ps of uncertainty, hold at SS and FF wit
 Port budgets
 ~~~~~~~~~~~~
 
-The framer and the cross-connect close at the same grade and keep their shares of the cycle, so the top's budgets scale by 0.9. Every budget at the partition pins is the top's side of the path as measured on revision A's routed top by ``make top-side-delays``, with 5% added and rounded up to 10 ps. The measurement is the latest arrival at any partition's pin from the block's mean clock arrival at SS with OCV, or for an output the time from the pin to the capturing register and its setup. It counts the top's side with the partitions' timing views, as the top's sign-off does, since a flat session gives the wire into a partition pin no delay.
+The framer and the cross-connect close at the same grade and keep their shares of the cycle, so the top's budgets scale by 0.9. Every budget at the partition pins is the top's side of the path as measured on a routed top by ``make top-side-delays``, with 5% added and rounded up to 10 ps: on revision A's top first, and for ``rx_*`` and the control inputs on the grade's own top of run ``grade_top_second``, whose side of those paths came out longer than A's (below). The measurement is the latest arrival at any partition's pin from the block's mean clock arrival at SS with OCV, or for an output the time from the pin to the capturing register and its setup. It counts the top's side with the partitions' timing views, as the top's sign-off does, since a flat session gives the wire into a partition pin no delay.
 
 .. list-table::
    :header-rows: 1
@@ -484,8 +484,8 @@ The framer and the cross-connect close at the same grade and keep their shares o
    * - framer, ``rx_*``
      - ``clk_core``
      - 320 ps input
-     - 320 + 115.8 measured, 450 ps input
-     - 800 - 450 - 27 = 323 ps to ``rx_register``
+     - 320 + 141.7 measured on the grade's top, 470 ps input
+     - 800 - 470 - 27 = 303 ps to ``rx_register``
    * - cross-connect, ``tx_*``
      - ``clk_core``
      - 400 ps output
@@ -504,8 +504,8 @@ The framer and the cross-connect close at the same grade and keep their shares o
    * - ``rst_ctrl_n``, ``spine_req_*``
      - ``clk_ctrl``
      -
-     - 316.7 measured, 340 ps input
-     - 1600 - 340 - 27 = 1233 ps
+     - 343.6 measured on the grade's top, 370 ps input
+     - 1600 - 370 - 27 = 1203 ps
    * - ``spine_rsp_*``, ``alarm``
      - ``clk_ctrl``
      -
@@ -528,6 +528,8 @@ The framer and the cross-connect close at the same grade and keep their shares o
      - the rest
 
 At 1.125 GHz the band ports had 40% of the period outside, and the top's side of those paths took more than that. A band path leaves a register in the top's south band, whose clock comes about 50 ps after the block's mean arrival, and passes a hold buffer or an inverter on its way to the pin, none of which gets faster with the clock (design review G1). On ``u_part6/rst_core_n`` the top's side takes 378.9 ps against the 355.5 ps that the partition assumed, and flat timing passed only on the partition's slack inside. The responses and alarms are captured up to 25.3 ps after the mean arrival at FF, so their hold check at the partition starts at -30 ps. Flat timing of the grade's top checks each whole path against the period.
+
+The grade's first routed tops took more than A's on two classes. From the ``rx_*`` ports to the partition pins the top of ``grade_top_second`` takes 141.7 ps at SS against A's 115.8 ps: four of the five cells on the worst bit are hold buffers, which the top adds where the partition's fast-corner hold arc asks for a later arrival than the port and its wire give. Its band stages drive ``spine_req_*`` from small cells across 1,600 ps of slack, 343.6 ps against A's 316.7 ps. Both budgets were derived again from that top (470 and 370 ps). Inside the partition the ``rx_*`` paths are hold-bound as well: at 450 ps the worst had +15.6 ps at SS behind two hold cells while its own hold at FF had +64.8 ps, so the tighter setup window leaves hold repair room to take less.
 
 The core reset's budget adds one partition pitch of wire to the measured figure, since after the reset patch below each partition is fed from the band stage one partition further west. ``scan_en`` and ``test_mode`` keep 40% of the period, although the top's buffer trees to them take 839.4 and 576.1 ps. Both are held by case analysis in every mode at both levels, so no check ends at their pins, and the shift clock of 10 ns covers their trees many times over. In shift mode ``u_part0/scan_in`` comes from the top's port rather than from a lockup latch and arrives 93.6 ps after the partition's 60%, which leaves 3,906 ps of the shift period inside and is checked by flat timing in shift mode.
 

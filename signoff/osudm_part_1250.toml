@@ -62,7 +62,7 @@ name = "tx_*"
 modes = ["func"]
 output_ns = [0.0, 0.45]
 
-# the band registers' side, as measured on revision A's top
+# the band registers' side, as measured on revision A's top, the control inputs on the grade's own top
 [[timing.port]]
 name = "rst_core_n"
 modes = ["func"]

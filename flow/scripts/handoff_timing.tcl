@@ -27,8 +27,10 @@ rename set_driving_cell_ignored set_driving_cell
 # pin at one corner and a top register at another, and understates the insertion by the partition's tree.
 # The sinks are listed here, every block pin with its arrivals and of the other sinks the latest and the
 # earliest, and scripts/clock_tree_paths.py writes the insertion over them into the model. They are measured
-# before a generated clock is removed: OpenSTA crashes in a later search once an input delay with a reference
-# pin has lost its clock.
+# before a generated clock is removed, with the control clock generated at the divider's gate as sign-off and
+# the clock reports time it: once an input delay with a reference pin has lost its clock, a later search stops
+# (ORD-2018) or crashes. The model, which times those registers with the master through the gate, puts them
+# up to 24 ps later at SS.
 # write_timing_model sets the timing derates aside while it times the block, so they go before the sinks are
 # measured too.
 unset_timing_derate
