@@ -255,6 +255,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 484.71 mW at TT
+   * - `grade_fifth_route <grade_fifth_route.rst>`_
+     - the grade's partition under the rx_* and control-input budgets derived from grade_top_second (470 and 370 ps): SIGNOFF PASS osudm_part_1250, record renewed; every own check passes
+     - +7.6 ps
+     - 0
+     - +7.2 ps
+     - 0
+     - 0
+     - 59.87 mW at TT
    * - `function_checks <function_checks.rst>`_
      - RTL
      -
