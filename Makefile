@@ -59,6 +59,13 @@ test: ci
 signoff:
 	bash scripts/full_signoff.sh
 
+# the lanes on their own, from the same scripts: revisions A, B and C, or the 1.25 GHz grade
+.PHONY: signoff-abc signoff-1250
+signoff-abc:
+	SIGNOFF_LEVELS="part top eco" bash scripts/full_signoff.sh
+signoff-1250:
+	SIGNOFF_LEVELS=grade bash scripts/full_signoff.sh
+
 # every revision's views: A from the base flow, B and C from the ECO stages on A's and B's routed partition
 handoff: handoff-part handoff-top
 	$(MAKE) --no-print-directory eco1-top

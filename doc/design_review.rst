@@ -218,8 +218,8 @@ The grade's plan (plan, section Speed grade 1.25 GHz) was reviewed twice in the 
    * - G1
      - The partition gave the top 40% of the period for a band register's clock-to-output and wire, which do not get faster with the clock. At 800 ps the 1.125 GHz limiting path (``scan_in[0]`` to an SI pin of ``u_host_port_ctrl``, +18.6 ps) would fall to about -35 ps, and the reset fan-out from ``rst_core_n`` would lose about 53 ps.
      - serious
-     - Every budget at the partition pins is the top's side as measured on revision A's top (``make top-side-delays``), with 5% added. The scan inputs get a second setup cycle in functional mode and keep their hold check, on the proof of ``make scan-inputs-part``. The reset fan-out, about 120 ps short against the measured 378.9 ps outside, gets the last stage of the band's reset pipeline inside the partition (``grade/1250_rtl.patch``), which keeps the stage count.
-     - the path lists by class at placement (``make paths-placed-part-1250``) and at sign-off (``make paths-part-1250``), ``make scan-inputs-part-1250``, the bench runs of the grade, and flat timing of the grade
+     - Every budget at the partition pins is the top's side as measured on revision A's top (``make top-side-delays``), with 5% added. The scan inputs get a second setup cycle in functional mode and keep their hold check, on the proof of ``make scan-inputs-part``. The reset fan-out, about 120 ps short against the measured 378.9 ps outside, gets the last stage of the band's reset pipeline inside the partition (``grade/1250_rtl.patch``), which keeps the stage count. The grade's own top (run ``grade_top_second``) then took more than A's on ``rx_*`` (hold buffers for the fast corner) and ``spine_req_*``, so those two budgets were measured again on it (470 and 370 ps).
+     - the path lists by class at placement (``make paths-placed-part-1250``) and at sign-off (``make paths-part-1250``), ``make scan-inputs-part-1250``, the bench runs of the grade, flat timing of the grade, and ``make top-side-delays-1250`` on the grade's top against the budgets (runs ``grade_fifth_route`` and the top built on it)
    * - G2
      - A locked pending row ``*`` would have let a regression of A, B or C from the constraints' new grade files be listed while ``lock`` passed, and a grade that misses could never be released.
      - serious

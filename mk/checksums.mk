@@ -2,10 +2,17 @@
 # and top, of the partitions and tops of revisions B and C and of the 1.25 GHz grade, then every output of the
 # ECO stages, so that a run record can say which layouts its figures came from and where two runs part
 CHECKSUMS = build/full_signoff/checksums.txt
+# CHECKSUM_LEVELS names the levels of make signoff (SIGNOFF_LEVELS) whose layouts a run built; with fewer than
+# all four, only theirs are compared
+CHECKSUM_LEVELS ?= part top eco grade
+checksum_folders_part = part_A:$(PART_BUILD)
+checksum_folders_top = top_A:$(TOP_BUILD)
+checksum_folders_eco = part_B:$(ECO_FLOW)/B top_B:$(ECO_FLOW)/top_B part_C:$(ECO_FLOW)/C top_C:$(ECO_FLOW)/top_C
+checksum_folders_grade = part_1250:$(GRADE_PART_BUILD) top_1250:$(GRADE_TOP_BUILD)
 CHECKSUM_ENTRIES = \
-	$(foreach level,part_A:$(PART_BUILD) top_A:$(TOP_BUILD) part_B:$(ECO_FLOW)/B top_B:$(ECO_FLOW)/top_B \
-	  part_C:$(ECO_FLOW)/C top_C:$(ECO_FLOW)/top_C part_1250:$(GRADE_PART_BUILD) top_1250:$(GRADE_TOP_BUILD),$(call checksum_entries,$(level))) \
-	$(foreach revision,B C,$(foreach file,$(ECO_STAGE_OUTPUTS),eco_$(revision)/$(file)=$(ECO_FLOW)/$(revision)/$(file)))
+	$(foreach level,$(foreach levels,$(CHECKSUM_LEVELS),$(checksum_folders_$(levels))),$(call checksum_entries,$(level))) \
+	$(if $(filter eco,$(CHECKSUM_LEVELS)),$(foreach revision,B C,$(foreach file,$(ECO_STAGE_OUTPUTS),eco_$(revision)/$(file)=$(ECO_FLOW)/$(revision)/$(file))))
+CHECKSUM_PARTIAL = $(if $(filter-out $(CHECKSUM_LEVELS),part top eco grade),--given-only)
 # LABEL:FOLDER gives the final stage's DEF, GDS and database
 checksum_entries = $(word 1,$(subst :, ,$(1)))_def=$(word 2,$(subst :, ,$(1)))/6_1_final.def \
 	$(word 1,$(subst :, ,$(1)))_gds=$(word 2,$(subst :, ,$(1)))/6_1_final.gds \
@@ -18,7 +25,7 @@ CHECKSUMS_REF ?= runs/layout_checksums.txt
 
 .PHONY: checksums checksums-bad
 checksums:
-	$(PYTHON) scripts/db_checksums.py $(CHECKSUM_ENTRIES) --out $(CHECKSUMS) $(if $(CHECKSUMS_REF),--check $(CHECKSUMS_REF))
+	$(PYTHON) scripts/db_checksums.py $(CHECKSUM_ENTRIES) --out $(CHECKSUMS) $(if $(CHECKSUMS_REF),--check $(CHECKSUMS_REF) $(CHECKSUM_PARTIAL))
 
 # the partition's sums against a reference whose top sum has one digit changed, which must fail (status 1)
 CHECKSUMS_BAD = build/full_signoff/checksums_bad

@@ -14,7 +14,8 @@ label that ends in _def or _gds) whose sum differs, or that is missing on either
 (status 1). Every other label (databases, stage outputs) is listed where it differs, in the order given, so
 that the first stage at which two runs part can be read off, but does not fail the check: in one run a
 database differed in 643 bytes of data that neither its DEF nor its GDS carries. A file that cannot be read
-or parsed is an error (status 2), never a pass.
+or parsed is an error (status 2), never a pass. With --given-only, a run that built only some levels compares
+those: a reference label that was not given is listed as not built and is neither compared nor a failure.
 """
 import argparse
 import hashlib
@@ -112,6 +113,8 @@ def main():
     parser.add_argument('entries', nargs='+', help='LABEL=PATH')
     parser.add_argument('--out', required=True)
     parser.add_argument('--check', help='sums written earlier, which these must equal')
+    parser.add_argument('--given-only', action='store_true',
+                        help='compare only the labels given, for a run that built some of the levels')
     arguments = parser.parse_args()
 
     lines = []
@@ -138,7 +141,10 @@ def main():
         return 0
     failures = []
     moved = []
-    order = list(sums) + [label for label in reference if label not in sums]
+    skipped = [label for label in reference if label not in sums] if arguments.given_only else []
+    for label in skipped:
+        print(f'not built in this run: {label}')
+    order = list(sums) + [label for label in reference if label not in sums and label not in skipped]
     for label in order:
         if label not in reference:
             problem = f'{label}: not in {arguments.check}'

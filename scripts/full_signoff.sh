@@ -211,15 +211,18 @@ if want eco; then
 fi
 wait
 
-# both levels
-step fourstate make fourstate
-step fourstate-netlist make fourstate-netlist
-
-# the checksum of every final layout and ECO stage output, compared with the committed runs/layout_checksums.txt:
-# a final DEF or GDS that differs fails, so the run shows that it rebuilt the layouts that the README describes
-if want part && want top && want eco && want grade; then
-  step checksums make checksums
+# both levels of revision A; the grade's lane runs its own
+if want part || want top; then
+  step fourstate make fourstate
 fi
+if want part && want top; then
+  step fourstate-netlist make fourstate-netlist
+fi
+
+# the checksum of every final layout and ECO stage output of the levels built, compared with the committed
+# runs/layout_checksums.txt: a final DEF or GDS that differs fails, so the run shows that it rebuilt the layouts
+# that the README describes
+step checksums make checksums CHECKSUM_LEVELS="$levels"
 
 cat "$summary" >> "$log_dir/history.txt"
 if grep -q "^.\{23\}\(FAIL\|open\)" "$summary"; then
