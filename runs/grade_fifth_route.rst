@@ -57,4 +57,8 @@ and 20 of 20 in control, 100% of lines and branches, IR 0.729% on VDD and 0.679%
 views (``make handoff-part-1250``) pass the view check, and their clock tree paths equal the sink list's
 (``scripts/clock_tree_paths.py``).
 
+A clean clone of commit 59a1ceb built the partition again (``make final-part-1250``): its final DEF and GDS
+had the same sums (``bf61917d...`` and ``b15a9908...``), and its database differed only in bytes that neither
+carries, as ``make checksums`` allows. The top built on it is run ``grade_top_third``.
+
 .. image:: grade_fifth_route.png

@@ -263,6 +263,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 59.87 mW at TT
+   * - `grade_top_third <grade_top_third.rst>`_
+     - the grade's top on grade_fifth_route: SIGNOFF PASS osudm_top_1250, record renewed; the views check passes with clock tree paths over the whole block; trunks -1.7 to +1.9 ps; rx_* within its new budget, spine_req_* 388.2 ps against 370 ps and the responses' hold 38.2 ps against 30 ps
+     - 0 ps (latch borrowing)
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 484.62 mW at TT
    * - `function_checks <function_checks.rst>`_
      - RTL
      -

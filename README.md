@@ -25,7 +25,7 @@ The block has three revisions, each built by `make signoff` from a clean checkou
 | `osudm_part_eco1` (B), `osudm_part_eco2` (C) | SIGNOFF PASS, 30 passed each, with `--release` |
 | `osudm_top_eco1` (B), `osudm_top_eco2` (C) | SIGNOFF PASS, 30 passed each, with `--release` |
 
-Revision A's partition is byte for byte the layout of releases 1.0 and 1.1 and of run `top_fourth_route` (commit `ec485d7`), on which the ECOs are made, and A's top is that of release 1.1. The partitions of B and C are those of run `eco_third`, built the same in three checkouts. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` is empty.
+Revision A's partition is byte for byte the layout of releases 1.0 and 1.1 and of run `top_fourth_route` (commit `ec485d7`), on which the ECOs are made, and A's top is that of release 1.1. The partitions of B and C are those of run `eco_third`, built the same in three checkouts. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` lists nothing of revisions A, B and C.
 
 What changed from release 1.0 (commit `3b745af`, tag `release-1.0`, run `release_1_0`):
 
@@ -113,43 +113,43 @@ The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so 
 
 ## Speed grade 1.25 GHz
 
-The grade implements revision C's function again from synthesis at `clk_core` = 800 ps and `clk_ctrl` = 1,600 ps, in the same partition and top outlines (plan, section Speed grade 1.25 GHz). Its RTL is revision C's with one patch, `grade/1250_rtl.patch`, which moves the last stage of the core reset pipeline from the top's band into each partition, so that the reset reaches the same logic on the same edge while its fan-out starts from a flop beside it. Its partition budgets are the top's side of each path as measured on revision A's routed top (`make top-side-delays`), and its top trims the two clock trunks after routing (`make trim-top`). Its configurations are `signoff/osudm_part_1250.toml` and `signoff/osudm_top_1250.toml`, whose limits are the specification's for the grade, and its builds are `make TARGET-1250`.
+The grade implements revision C's function again from synthesis at `clk_core` = 800 ps and `clk_ctrl` = 1,600 ps, in the same partition and top outlines (plan, section Speed grade 1.25 GHz). Its RTL is revision C's with one patch, `grade/1250_rtl.patch`, which moves the last stage of the core reset pipeline from the top's band into each partition, so that the reset reaches the same logic on the same edge while its fan-out starts from a flop beside it. Its partition's core-clock budgets are the top's side of each path as measured on a routed top (`make top-side-delays`), its control-clock band budgets 40% of that clock's period as at 1.125 GHz, and its top trims the two clock trunks after routing (`make trim-top`). Its configurations are `signoff/osudm_part_1250.toml` and `signoff/osudm_top_1250.toml`, whose limits are the specification's for the grade, and its builds are `make TARGET-1250`.
 
-The grade is not signed off yet and is not part of a release. Both of its configurations pass the sign-off command, the partition in run `grade_fourth_route` and the top built on it in run `grade_top_second`, each with its record in `runs/signoff.csv`, but two own checks are open (`signoff/pending` and below), and the grade's layouts have not yet been built by `make signoff` from a clean checkout.
+The grade is not signed off yet and is not part of a release. Both of its configurations pass the sign-off command, the partition in run `grade_fifth_route` and the top built on it in run `grade_top_third`, each with its record in `runs/signoff.csv`, but that top's side of the control clock's band paths missed the partition's budgets of then, which have since been widened (`signoff/pending`, below). The partition and the top are being built again under them, and the figures below are those of the two runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`osudm_part_1250`) | grade_fourth_route |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (`osudm_top_1250`), setup 0 ps (latch borrowing), hold +7.4 ps | grade_top_second |
-| throughput, latency | at least 23.8 bytes a cycle, at most 13 cycles | 23.872, 9 | bench at 800 ps, grade_fourth_route |
-| mutants, coverage, partition | 26 of 30 and 14 of 20, 90% | 30 of 30 and 20 of 20, 100% of lines and branches | grade_fourth_route |
-| mutants, coverage, top | 26 of 30 and 14 of 20, 90% | 29 of 30 and 20 of 20, 100% | grade_top_second |
-| partition setup at SS, hold at FF | 0 or better | +15.6 ps, +7.8 ps | grade_fourth_route |
-| position loop setup at SS | at least 80 ps | +212.5 ps | `make paths-part-1250`, grade_fourth_route |
-| partition cells | at most 39,000 | 19,362 at synthesis, 20,966 placed | grade_fourth_route |
-| partition starting utilization | 46% | 46.08% | `make util-part-1250`, grade_fourth_route |
-| SLVT share, partition and block | at most 35% | 0.05% (10 cells), 0.09% (163 cells) | `make slvt-part-1250`, `make slvt-top-1250`, grade_fourth_route and grade_top_second |
-| partition tree at SS, insertion and skew | 595 ps, 100 ps | 205.5 ps, 21.0 ps | grade_fourth_route |
-| partition control tree against core tree | within 20 ps | -2.8 ps at SS, -6.3 ps at FF | `make clock-part-1250`, grade_fourth_route |
-| partition slew | at most 320 ps | 245.1 ps at SS | `make slew-part-1250`, grade_fourth_route |
-| block insertion delay and skew, `clk_core` at SS | 595 ps, 100 ps | 579.5 ps, 83.7 ps | `make clock-top-1250`, grade_top_second |
-| block insertion delay and skew, `clk_ctrl` at SS | 714 ps, 100 ps | 553.5 ps, 63.2 ps | `make clock-top-1250`, grade_top_second |
-| trunks at each partition (design review R10) | within 10 ps, aim 5 ps | -4.9 to +5.0 ps at SS, -4.4 to +3.9 ps at FF | `make clock-top-1250`, grade_top_second |
-| top registers against partition registers (R7) | one mean arrival | -7.0 ps (core) and +1.1 ps (control) at SS | `make clock-top-1250`, grade_top_second |
-| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing), +37.6 ps top to partition, +7.0 ps within a partition; hold +2.2 ps within a partition, +11.5 ps partition to top | `make flat-timing-1250`, grade_top_second |
-| IR drop of both levels, VDD | at most 3% (2% and 1%) | 0.729% + 0.747% = 1.476% | `make ir-sum-1250`, grade_fourth_route and grade_top_second |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`osudm_part_1250`) | grade_fifth_route |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (`osudm_top_1250`), setup 0 ps (latch borrowing), hold +11.0 ps | grade_top_third |
+| throughput, latency | at least 23.8 bytes a cycle, at most 13 cycles | 23.872, 9 | bench at 800 ps, grade_fifth_route |
+| mutants, coverage, partition | 26 of 30 and 14 of 20, 90% | 30 of 30 and 20 of 20, 100% of lines and branches | grade_fifth_route |
+| mutants, coverage, top | 26 of 30 and 14 of 20, 90% | 29 of 30 and 20 of 20, 100% | grade_top_third |
+| partition setup at SS, hold at FF | 0 or better | +7.6 ps, +7.2 ps | grade_fifth_route |
+| position loop setup at SS | at least 80 ps | +210.8 ps | `make paths-part-1250`, grade_fifth_route |
+| partition cells | at most 39,000 | 19,362 at synthesis, 20,949 routed | grade_fifth_route |
+| partition starting utilization | 46% | 46.08% | `make util-part-1250`, grade_fifth_route |
+| SLVT share, partition and block | at most 35% | 0.12% (25 cells), 0.16% (281 cells) | `make slvt-part-1250`, `make slvt-top-1250`, grade_fifth_route and grade_top_third |
+| partition tree at SS, insertion and skew | 595 ps, 100 ps | 200.1 ps, 36.0 ps | `make clock-part-1250`, grade_fifth_route |
+| partition control tree against core tree | within 20 ps | -2.3 ps at SS, -5.9 ps at FF | `make clock-part-1250`, grade_fifth_route |
+| partition slew | at most 320 ps | 239.0 ps at SS | `make slew-part-1250`, grade_fifth_route |
+| block insertion delay and skew, `clk_core` at SS | 595 ps, 100 ps | 585.2 ps, 83.8 ps | `make clock-top-1250`, grade_top_third |
+| block insertion delay and skew, `clk_ctrl` at SS | 714 ps, 100 ps | 555.6 ps, 33.6 ps | `make clock-top-1250`, grade_top_third |
+| trunks at each partition (design review R10) | within 10 ps, aim 5 ps | -1.7 to +1.9 ps at SS, -2.8 to +3.2 ps at FF | `make clock-top-1250`, grade_top_third |
+| top registers against partition registers (R7) | one mean arrival | +11.0 ps (core, 19 registers) and +1.8 ps (control) at SS | `make clock-top-1250`, grade_top_third |
+| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing), +37.1 ps top to partition, +13.3 ps within a partition; hold +3.4 ps within a partition, +14.7 ps partition to top | `make flat-timing-1250`, grade_top_third |
+| IR drop of both levels, VDD | at most 3% (2% and 1%) | 0.729% + 0.747% = 1.476% | `make ir-sum-1250`, grade_fifth_route and grade_top_third |
 | scan chains, partition and block | every scan flop | 8 chains, 2,890 and 24,037 flops | `make scan-part-1250`, `make scan-top-1250` |
-| top side of the partition budgets | within them | within them but `rx_*` 141.7 ps against 130 ps and `spine_req_*` 343.6 ps against 340 ps | `make top-side-delays-1250`, grade_top_second |
-| hand-off views of the top | `views.rpt` passes | **fails**: 1,747 setup arcs no faster at TT than at SS after the insertion | `make handoff-top-1250`, grade_top_second |
-| power at TT, partition and top | | 59.87 mW, 484.71 mW | grade_fourth_route, grade_top_second |
+| top side of the partition budgets | within them | `rx_*` 115.3 ps (150), `rst_core_n` 386.3 ps (450), `tx_*` 38.5 ps (50); **`spine_req_*` 388.2 ps** against the then 370 ps (now 640), **responses captured 38.2 ps after the mean at FF** against the then 30 ps (now 50) | `make top-side-delays-1250`, grade_top_third |
+| hand-off views of the top | `views.rpt` passes | pass, clock tree paths 402.0 to 505.1 ps at SS | `make handoff-top-1250`, grade_top_third |
+| power at TT, partition and top | | 59.87 mW, 484.62 mW | grade_fifth_route, grade_top_third |
 
-The grade's first three partition runs are `grade_first_route` to `grade_third_route`, and `grade_top_first` was its first top, whose trim, timed on the top's own views, left the trunks 14.2 ps apart (runs/index.rst).
+Earlier runs of the grade are `grade_first_route` to `grade_fourth_route`, `grade_top_first` and `grade_top_second` (runs/index.rst). A clean clone rebuilt grade_fifth_route's partition with the same DEF and GDS.
 
-Open in the grade, each also in `signoff/pending`:
+Open in the grade:
 
-- The top's Liberty views fail the project's view check (`make handoff-top-1250`): the TT and FF views order the clock's longest and shortest tree paths the other way round from the SS view and from revision A's views, so 1,747 setup arcs read slower at TT than at SS once the insertion is added back. The cause is not yet found.
-- The top's side of the `rx_*` paths takes 141.7 ps, 11.7 ps more than the partition's 450 ps budget leaves beside the framer's 320 ps, and of `spine_req_*` 343.6 ps against 340 ps. Flat timing passes; the partition's budgets have to be derived again from this top, or the top's hold buffers on `rx_*` moved inside the partition.
-- The grade's layouts have not been built by `make signoff` from a clean checkout, their sums are not in `runs/layout_checksums.txt`, and release 1.2 has not been made.
+- The top of grade_top_third took 388.2 ps on `spine_req_*` against the partition's 370 ps, and captures the responses at FF up to 38.2 ps after the mean arrival against the partition's 30 ps (`signoff/pending`). The top's flow does not time the control clock's band paths against the partition's share, and those figures moved by tens of ps between two builds; the control clock's band budgets are now 640 ps each way and the responses' hold 50 ps, and the partition and top are being built again under them.
+- The views of releases 1.0 to 1.1.1 give the top's clock tree paths without the partitions' trees, with the maximum below the minimum (doc/integration.rst); the views are now written with the block's insertion, and `make views-bad` shows the check that catches the old ones.
+- The grade's layout sums are not yet in `runs/layout_checksums.txt`, and release 1.2 has not been made.
 
 ## Tools
 
@@ -160,9 +160,9 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the model's tests, the four-state runs (and the runs that must fail), the testbench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with the floorplan check, `signoff run --early` on the placed partition and the top's netlist, the 1.25 GHz grade's benches at its period (`signoff run --only lock,design,bench` at both levels) and its partition through global placement with `signoff run --early`, and the ECO benches (`make eco-bench`) |
-| `make signoff` | revisions A, B and C and the 1.25 GHz grade from a clean checkout to GDS at both levels, the sign-off command on each of the eight configurations with `--release` (`GRADE_SIGNOFF_FLAGS` sets the grade's own flags), which compares every figure with its record in `runs/signoff.csv`, and every own check of each revision and of the grade, in four lanes side by side; 4 h 35 min on 15 cores for the six configurations of release_1_1_1, outside CI; a summary in `build/full_signoff/summary.txt`; `SIGNOFF_LEVELS=grade` builds and judges the grade alone |
+| `make signoff` | revisions A, B and C and the 1.25 GHz grade from a clean checkout to GDS at both levels, the sign-off command on each of the eight configurations with `--release` (`GRADE_SIGNOFF_FLAGS` sets the grade's own flags), which compares every figure with its record in `runs/signoff.csv`, and every own check of each revision and of the grade, in four lanes side by side; 4 h 35 min on 15 cores for the six configurations of release_1_1_1, outside CI; a summary in `build/full_signoff/summary.txt`; `make signoff-abc` runs revisions A, B and C alone and `make signoff-1250` the grade alone (`SIGNOFF_LEVELS` picks any of the lanes `part`, `top`, `eco`, `grade`), each comparing the layouts it built with `runs/layout_checksums.txt` |
 | `make final-part` | the partition through placement, clock trees, routing and the final database and GDS in `build/osudm_part/` |
-| `make handoff` | the hand-off views of every revision and level in `build/handoff/<revision>/<level>/`, `make handoff-diff` to compare them file by file, and `make handoff-arcs` to report how far the Liberty arcs and areas of B and C move against A's (doc/integration.rst) |
+| `make handoff` | the hand-off views of every revision and level in `build/handoff/<revision>/<level>/`, each level's `views.rpt` checking its Liberty views across corners (a top's clock tree paths span its registers and its partitions' trees), `make views-bad` that check failing on bad input, `make handoff-diff` to compare them file by file, and `make handoff-arcs` to report how far the Liberty arcs and areas of B and C move against A's (doc/integration.rst) |
 | `make final-top` | the top from its netlist to GDS, with the partition from its views |
 | `make scan-part`, `make scan-top` | the shift through every scan chain of a level's final netlist |
 | `make scan-inputs-part`, `make scan-inputs-top` | the proof that scan links carry no functional path while `scan_en` is low, on which the functional mode's setup false paths to them rest |
