@@ -470,7 +470,7 @@ Setup is timed at SS with 5% OCV and 27 ps of uncertainty, hold at SS and FF wit
 Port budgets
 ~~~~~~~~~~~~
 
-The framer and the cross-connect close at the same grade and keep their shares of the cycle, so the top's budgets scale by 0.9. Every budget at the partition pins is the top's side of the path as measured on a routed top by ``make top-side-delays``, with 5% added and rounded up to 10 ps: on revision A's top first, and for ``rx_*`` and the control inputs on the grade's own top of run ``grade_top_second``, whose side of those paths came out longer than A's (below). The measurement is the latest arrival at any partition's pin from the block's mean clock arrival at SS with OCV, or for an output the time from the pin to the capturing register and its setup. It counts the top's side with the partitions' timing views, as the top's sign-off does, since a flat session gives the wire into a partition pin no delay.
+The framer and the cross-connect close at the same grade and keep their shares of the cycle, so the top's budgets scale by 0.9. Every core-clock budget at the partition pins is the top's side of the path as measured on a routed top by ``make top-side-delays``, with 5% added and rounded up to 10 ps: on revision A's top first, and for ``rx_*`` on the grade's own top of run ``grade_top_second``, whose side came out longer than A's (below). The control clock's band ports keep 40% of its period, as at 1.125 GHz. The measurement is the latest arrival at any partition's pin from the block's mean clock arrival at SS with OCV, or for an output the time from the pin to the capturing register and its setup. It counts the top's side with the partitions' timing views, as the top's sign-off does, since a flat session gives the wire into a partition pin no delay.
 
 .. list-table::
    :header-rows: 1
@@ -504,13 +504,13 @@ The framer and the cross-connect close at the same grade and keep their shares o
    * - ``rst_ctrl_n``, ``spine_req_*``
      - ``clk_ctrl``
      -
-     - 343.6 measured on the grade's top, 370 ps input
-     - 1600 - 370 - 27 = 1203 ps
+     - 40% of the period, 640 ps input (316.7 to 388.2 measured)
+     - 1600 - 640 - 27 = 933 ps
    * - ``spine_rsp_*``, ``alarm``
      - ``clk_ctrl``
      -
-     - 262.7 measured, 280 ps output, hold from -30 ps
-     - 1600 - 280 - 27 = 1293 ps
+     - 40% of the period, 640 ps output (up to 262.7 measured), hold from -50 ps
+     - 1600 - 640 - 27 = 933 ps
    * - ``scan_in*`` in functional mode
      - ``clk_core``
      -
@@ -527,9 +527,9 @@ The framer and the cross-connect close at the same grade and keep their shares o
      - ``scan_in`` 60% and ``scan_out`` 40% of 10 ns, as at 1.125 GHz
      - the rest
 
-At 1.125 GHz the band ports had 40% of the period outside, and the top's side of those paths took more than that. A band path leaves a register in the top's south band, whose clock comes about 50 ps after the block's mean arrival, and passes a hold buffer or an inverter on its way to the pin, none of which gets faster with the clock (design review G1). On ``u_part6/rst_core_n`` the top's side takes 378.9 ps against the 355.5 ps that the partition assumed, and flat timing passed only on the partition's slack inside. The responses and alarms are captured up to 25.3 ps after the mean arrival at FF, so their hold check at the partition starts at -30 ps. Flat timing of the grade's top checks each whole path against the period.
+At 1.125 GHz the band ports had 40% of the period outside, and the top's side of those paths took more than that. A band path leaves a register in the top's south band, whose clock comes about 50 ps after the block's mean arrival, and passes a hold buffer or an inverter on its way to the pin, none of which gets faster with the clock (design review G1). On ``u_part6/rst_core_n`` the top's side takes 378.9 ps against the 355.5 ps that the partition assumed, and flat timing passed only on the partition's slack inside. On revision A's top the responses and alarms are captured up to 25.3 ps after the mean arrival at FF, so their hold check at the partition started at -30 ps, and at -50 ps since the grade's top of run ``grade_top_third`` took 38.2 ps. Flat timing of the grade's top checks each whole path against the period.
 
-The grade's first routed tops took more than A's on two classes. From the ``rx_*`` ports to the partition pins the top of ``grade_top_second`` takes 141.7 ps at SS against A's 115.8 ps: four of the five cells on the worst bit are hold buffers, which the top adds where the partition's fast-corner hold arc asks for a later arrival than the port and its wire give. Its band stages drive ``spine_req_*`` from small cells across 1,600 ps of slack, 343.6 ps against A's 316.7 ps. Both budgets were derived again from that top (470 and 370 ps). Inside the partition the ``rx_*`` paths are hold-bound as well: at 450 ps the worst had +15.6 ps at SS behind two hold cells while its own hold at FF had +64.8 ps, so the tighter setup window leaves hold repair room to take less.
+The grade's first routed tops took more than A's on two classes. From the ``rx_*`` ports to the partition pins the top of ``grade_top_second`` takes 141.7 ps at SS against A's 115.8 ps: four of the five cells on the worst bit are hold buffers, which the top adds where the partition's fast-corner hold arc asks for a later arrival than the port and its wire give. Its band stages drive ``spine_req_*`` from small cells across 1,600 ps of slack, 343.6 ps against A's 316.7 ps. Both budgets were derived again from that top (470 and 370 ps). The next top (run ``grade_top_third``) took 388.2 ps on ``spine_req_*`` from the same flow and captured the responses at FF up to 38.2 ps after the mean arrival: the top's flow does not time the control clock's band paths against the partition's share, since they have about 1,150 ps of slack, so their cells move by tens of ps from build to build. Those budgets therefore went back to 40% of the control period, 640 ps each way, which leaves the partition 933 ps inside where its paths from and to those pins take under 300 ps (grade_fifth_route), and the responses' hold at the partition starts 50 ps after the mean arrival. Inside the partition the ``rx_*`` paths are hold-bound as well: at 450 ps the worst had +15.6 ps at SS behind two hold cells while its own hold at FF had +64.8 ps, so the tighter setup window leaves hold repair room to take less.
 
 The core reset's budget adds one partition pitch of wire to the measured figure, since after the reset patch below each partition is fed from the band stage one partition further west. ``scan_en`` and ``test_mode`` keep 40% of the period, although the top's buffer trees to them take 839.4 and 576.1 ps. Both are held by case analysis in every mode at both levels, so no check ends at their pins, and the shift clock of 10 ns covers their trees many times over. In shift mode ``u_part0/scan_in`` comes from the top's port rather than from a lockup latch and arrives 93.6 ps after the partition's 60%, which leaves 3,906 ps of the shift period inside and is checked by flat timing in shift mode.
 

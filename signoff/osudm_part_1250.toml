@@ -62,7 +62,8 @@ name = "tx_*"
 modes = ["func"]
 output_ns = [0.0, 0.45]
 
-# the band registers' side, as measured on revision A's top, the control inputs on the grade's own top
+# the core reset as measured on revision A's top; the control clock's band ports at 40% of its period, with
+# the responses' hold from 50 ps after the mean arrival
 [[timing.port]]
 name = "rst_core_n"
 modes = ["func"]
@@ -71,22 +72,22 @@ input_ns = [0.0, 0.45]
 [[timing.port]]
 name = "rst_ctrl_n"
 modes = ["func"]
-input_ns = [0.0, 0.37]
+input_ns = [0.0, 0.64]
 
 [[timing.port]]
 name = "spine_req_*"
 modes = ["func"]
-input_ns = [0.0, 0.37]
+input_ns = [0.0, 0.64]
 
 [[timing.port]]
 name = "spine_rsp_*"
 modes = ["func"]
-output_ns = [0.0, 0.28]
+output_ns = [-0.05, 0.64]
 
 [[timing.port]]
 name = "alarm*"
 modes = ["func"]
-output_ns = [0.0, 0.28]
+output_ns = [-0.05, 0.64]
 
 [[timing.port]]
 name = "*"
