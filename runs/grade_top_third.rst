@@ -47,4 +47,8 @@ budgets go back to 40% of its period, as at 1.125 GHz (640 ps each way), and the
 partition to 50 ps after the mean arrival (commit after this record); the partition and the top are built again
 under them.
 
+A clean clone of commit 59a1ceb built this partition and this top again (``make final-part-1250
+handoff-part-1250 final-top-1250``): the top's final DEF, GDS and database had the same sums as here
+(``7eb6cf3e...``, ``beaf4780...``, ``6b3a64c1...``), the trim included.
+
 .. image:: grade_top_third.png
