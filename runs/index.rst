@@ -271,6 +271,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 484.62 mW at TT
+   * - `grade_sixth_route <grade_sixth_route.rst>`_
+     - the grade's partition with the control clock's band ports at 40% of its period and the responses' hold from 50 ps: SIGNOFF PASS osudm_part_1250, record renewed; every own check passes
+     - +7.5 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 59.87 mW at TT
    * - `function_checks <function_checks.rst>`_
      - RTL
      -

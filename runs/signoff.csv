@@ -24,19 +24,19 @@ osudm_part_1250,bench_frame_bytes_per_cycle,23.872
 osudm_part_1250,bench_hunt_max_bytes,4783
 osudm_part_1250,bench_hunt_max_checks,192
 osudm_part_1250,bench_max_latency_cycles,9
-osudm_part_1250,cell_area_um2,2822.91
+osudm_part_1250,cell_area_um2,2826.68
 osudm_part_1250,core_area_um2,11430.7
 osudm_part_1250,die_area_um2,11471.5
 osudm_part_1250,excepted_endpoints,24
 osudm_part_1250,exceptions,7
-osudm_part_1250,hold_slack_ns,0.007203
+osudm_part_1250,hold_slack_ns,0.007317
 osudm_part_1250,multicycles,3
 osudm_part_1250,period_ns,0.8
-osudm_part_1250,power_mw,59.8672
-osudm_part_1250,setup_slack_ns,0.007574
+osudm_part_1250,power_mw,59.87
+osudm_part_1250,setup_slack_ns,0.00747
 osudm_part_1250,synth_cells,19362
 osudm_part_1250,timed_endpoints,12724
-osudm_part_1250,wire_length_um,128958
+osudm_part_1250,wire_length_um,129033
 osudm_part_eco1,bench_cycles,12487
 osudm_part_eco1,bench_eco1_hunt_max_bytes,4783
 osudm_part_eco1,bench_eco1_hunt_max_bytes_from_failed_header,4976
