@@ -115,7 +115,7 @@ The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so 
 
 The grade implements revision C's function again from synthesis at `clk_core` = 800 ps and `clk_ctrl` = 1,600 ps, in the same partition and top outlines (plan, section Speed grade 1.25 GHz). Its RTL is revision C's with one patch, `grade/1250_rtl.patch`, which moves the last stage of the core reset pipeline from the top's band into each partition, so that the reset reaches the same logic on the same edge while its fan-out starts from a flop beside it. Its partition's core-clock budgets are the top's side of each path as measured on a routed top (`make top-side-delays`), its control-clock band budgets 40% of that clock's period as at 1.125 GHz, and its top trims the two clock trunks after routing (`make trim-top`). Its configurations are `signoff/osudm_part_1250.toml` and `signoff/osudm_top_1250.toml`, whose limits are the specification's for the grade, and its builds are `make TARGET-1250`.
 
-The grade is not signed off yet and is not part of a release. Both of its configurations pass the sign-off command, the partition in run `grade_fifth_route` and the top built on it in run `grade_top_third`, each with its record in `runs/signoff.csv`, but that top's side of the control clock's band paths missed the partition's budgets of then, which have since been widened (`signoff/pending`, below). The partition and the top are being built again under them, and the figures below are those of the two runs.
+The grade is not signed off yet and is not part of a release. Both of its configurations pass the sign-off command, the partition in run `grade_fifth_route` and the top built on it in run `grade_top_third`, each with its record in `runs/signoff.csv`, but that top's side of the control clock's band paths missed the partition's budgets of then, which have since been widened (`signoff/pending`, below). The partition has been built again under them (run `grade_sixth_route`: SIGNOFF PASS, setup +7.5 ps, hold +7.3 ps, every own check passing, its record renewed), the top on it is being built, and the figures below are those of grade_fifth_route and grade_top_third.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
