@@ -279,6 +279,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 59.87 mW at TT
+   * - `grade_top_fourth <grade_top_fourth.rst>`_
+     - the grade's top on grade_sixth_route: SIGNOFF PASS osudm_top_1250, record renewed; the top's side within every partition budget, views, trunks (-2.1 to +2.9 ps), flat timing and every own check pass
+     - 0 ps (latch borrowing)
+     - 0
+     - +10.5 ps
+     - 0
+     - 0
+     - 484.7 mW at TT
    * - `function_checks <function_checks.rst>`_
      - RTL
      -

@@ -103,19 +103,19 @@ osudm_top_1250,bench_frame_bytes_per_cycle,23.872
 osudm_top_1250,bench_hunt_max_bytes,4783
 osudm_top_1250,bench_hunt_max_checks,192
 osudm_top_1250,bench_max_latency_cycles,9
-osudm_top_1250,cell_area_um2,1021.78
+osudm_top_1250,cell_area_um2,1018.69
 osudm_top_1250,core_area_um2,120118
 osudm_top_1250,die_area_um2,120506
 osudm_top_1250,excepted_endpoints,84
 osudm_top_1250,exceptions,9
-osudm_top_1250,hold_slack_ns,0.01096
+osudm_top_1250,hold_slack_ns,0.010461
 osudm_top_1250,max_delays_ns,0.8
 osudm_top_1250,period_ns,0.8
-osudm_top_1250,power_mw,484.621
+osudm_top_1250,power_mw,484.703
 osudm_top_1250,setup_slack_ns,0
 osudm_top_1250,synth_cells,2821
 osudm_top_1250,timed_endpoints,11349
-osudm_top_1250,wire_length_um,138165
+osudm_top_1250,wire_length_um,138956
 osudm_top_eco1,bench_cycles,12487
 osudm_top_eco1,bench_eco1_hunt_max_bytes,4783
 osudm_top_eco1,bench_eco1_hunt_max_bytes_from_failed_header,4976

@@ -115,41 +115,40 @@ The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so 
 
 The grade implements revision C's function again from synthesis at `clk_core` = 800 ps and `clk_ctrl` = 1,600 ps, in the same partition and top outlines (plan, section Speed grade 1.25 GHz). Its RTL is revision C's with one patch, `grade/1250_rtl.patch`, which moves the last stage of the core reset pipeline from the top's band into each partition, so that the reset reaches the same logic on the same edge while its fan-out starts from a flop beside it. Its partition's core-clock budgets are the top's side of each path as measured on a routed top (`make top-side-delays`), its control-clock band budgets 40% of that clock's period as at 1.125 GHz, and its top trims the two clock trunks after routing (`make trim-top`). Its configurations are `signoff/osudm_part_1250.toml` and `signoff/osudm_top_1250.toml`, whose limits are the specification's for the grade, and its builds are `make TARGET-1250`.
 
-The grade is not signed off yet and is not part of a release. Both of its configurations pass the sign-off command, the partition in run `grade_fifth_route` and the top built on it in run `grade_top_third`, each with its record in `runs/signoff.csv`, but that top's side of the control clock's band paths missed the partition's budgets of then, which have since been widened (`signoff/pending`, below). The partition has been built again under them (run `grade_sixth_route`: SIGNOFF PASS, setup +7.5 ps, hold +7.3 ps, every own check passing, its record renewed), the top on it is being built, and the figures below are those of grade_fifth_route and grade_top_third.
+The grade is not signed off yet and is not part of a release: its layouts have not yet been built by `make signoff` from a clean checkout with `--release`, which is release 1.2's run. Both of its configurations pass the sign-off command, the partition in run `grade_sixth_route` and the top built on it in run `grade_top_fourth`, each with its record in `runs/signoff.csv`; every own check of both levels passes on them, the top's side of every partition pin class is within the partition's budgets, `signoff/pending` is empty, and their final DEF, GDS and database are in `runs/layout_checksums.txt`. A clean clone rebuilt the grade's earlier partition and top (runs `grade_fifth_route`, `grade_top_third`) with the same DEF and GDS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`osudm_part_1250`) | grade_fifth_route |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (`osudm_top_1250`), setup 0 ps (latch borrowing), hold +11.0 ps | grade_top_third |
-| throughput, latency | at least 23.8 bytes a cycle, at most 13 cycles | 23.872, 9 | bench at 800 ps, grade_fifth_route |
-| mutants, coverage, partition | 26 of 30 and 14 of 20, 90% | 30 of 30 and 20 of 20, 100% of lines and branches | grade_fifth_route |
-| mutants, coverage, top | 26 of 30 and 14 of 20, 90% | 29 of 30 and 20 of 20, 100% | grade_top_third |
-| partition setup at SS, hold at FF | 0 or better | +7.6 ps, +7.2 ps | grade_fifth_route |
-| position loop setup at SS | at least 80 ps | +210.8 ps | `make paths-part-1250`, grade_fifth_route |
-| partition cells | at most 39,000 | 19,362 at synthesis, 20,949 routed | grade_fifth_route |
-| partition starting utilization | 46% | 46.08% | `make util-part-1250`, grade_fifth_route |
-| SLVT share, partition and block | at most 35% | 0.12% (25 cells), 0.16% (281 cells) | `make slvt-part-1250`, `make slvt-top-1250`, grade_fifth_route and grade_top_third |
-| partition tree at SS, insertion and skew | 595 ps, 100 ps | 200.1 ps, 36.0 ps | `make clock-part-1250`, grade_fifth_route |
-| partition control tree against core tree | within 20 ps | -2.3 ps at SS, -5.9 ps at FF | `make clock-part-1250`, grade_fifth_route |
-| partition slew | at most 320 ps | 239.0 ps at SS | `make slew-part-1250`, grade_fifth_route |
-| block insertion delay and skew, `clk_core` at SS | 595 ps, 100 ps | 585.2 ps, 83.8 ps | `make clock-top-1250`, grade_top_third |
-| block insertion delay and skew, `clk_ctrl` at SS | 714 ps, 100 ps | 555.6 ps, 33.6 ps | `make clock-top-1250`, grade_top_third |
-| trunks at each partition (design review R10) | within 10 ps, aim 5 ps | -1.7 to +1.9 ps at SS, -2.8 to +3.2 ps at FF | `make clock-top-1250`, grade_top_third |
-| top registers against partition registers (R7) | one mean arrival | +11.0 ps (core, 19 registers) and +1.8 ps (control) at SS | `make clock-top-1250`, grade_top_third |
-| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing), +37.1 ps top to partition, +13.3 ps within a partition; hold +3.4 ps within a partition, +14.7 ps partition to top | `make flat-timing-1250`, grade_top_third |
-| IR drop of both levels, VDD | at most 3% (2% and 1%) | 0.729% + 0.747% = 1.476% | `make ir-sum-1250`, grade_fifth_route and grade_top_third |
-| scan chains, partition and block | every scan flop | 8 chains, 2,890 and 24,037 flops | `make scan-part-1250`, `make scan-top-1250` |
-| top side of the partition budgets | within them | `rx_*` 115.3 ps (150), `rst_core_n` 386.3 ps (450), `tx_*` 38.5 ps (50); **`spine_req_*` 388.2 ps** against the then 370 ps (now 640), **responses captured 38.2 ps after the mean at FF** against the then 30 ps (now 50) | `make top-side-delays-1250`, grade_top_third |
-| hand-off views of the top | `views.rpt` passes | pass, clock tree paths 402.0 to 505.1 ps at SS | `make handoff-top-1250`, grade_top_third |
-| power at TT, partition and top | | 59.87 mW, 484.62 mW | grade_fifth_route, grade_top_third |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`osudm_part_1250`) | grade_sixth_route |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (`osudm_top_1250`), setup 0 ps (latch borrowing), hold +10.5 ps | grade_top_fourth |
+| throughput, latency | at least 23.8 bytes a cycle, at most 13 cycles | 23.872, 9 | bench at 800 ps, grade_sixth_route |
+| mutants, coverage, partition | 26 of 30 and 14 of 20, 90% | 30 of 30 and 20 of 20, 100% of lines and branches | grade_sixth_route |
+| mutants, coverage, top | 26 of 30 and 14 of 20, 90% | 29 of 30 and 20 of 20, 100% | grade_top_fourth |
+| partition setup at SS, hold at FF | 0 or better | +7.5 ps, +7.3 ps | grade_sixth_route |
+| position loop setup at SS | at least 80 ps | +213.7 ps | `make paths-part-1250`, grade_sixth_route |
+| partition cells | at most 39,000 | 19,362 at synthesis, 20,986 routed | grade_sixth_route |
+| partition starting utilization | 46% | 46.08% | `make util-part-1250`, grade_sixth_route |
+| SLVT share, partition and block | at most 35% | 0.12% (25 cells), 0.16% (291 cells) | `make slvt-part-1250`, `make slvt-top-1250`, grade_sixth_route and grade_top_fourth |
+| partition tree at SS, insertion and skew | 595 ps, 100 ps | 199.4 ps, 35.2 ps | `make clock-part-1250`, grade_sixth_route |
+| partition control tree against core tree | within 20 ps | -2.6 ps at SS, -6.2 ps at FF | `make clock-part-1250`, grade_sixth_route |
+| partition slew | at most 320 ps | 232.8 ps at SS | `make slew-part-1250`, grade_sixth_route |
+| block insertion delay and skew, `clk_core` at SS | 595 ps, 100 ps | 576.5 ps, 80.5 ps | `make clock-top-1250`, grade_top_fourth |
+| block insertion delay and skew, `clk_ctrl` at SS | 714 ps, 100 ps | 556.1 ps, 33.3 ps | `make clock-top-1250`, grade_top_fourth |
+| trunks at each partition (design review R10) | within 10 ps, aim 5 ps | -2.1 to +2.9 ps at SS, -2.9 to +0.2 ps at FF | `make clock-top-1250`, grade_top_fourth |
+| top registers against partition registers (R7) | one mean arrival | +4.0 ps (core) and +5.1 ps (control) at SS | `make clock-top-1250`, grade_top_fourth |
+| flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing), +35.2 ps top to partition, +19.7 ps within a partition; hold +7.3 ps within a partition, +9.3 ps within the top | `make flat-timing-1250`, grade_top_fourth |
+| IR drop of both levels, VDD | at most 3% (2% and 1%) | 0.729% + 0.747% = 1.476% | `make ir-sum-1250`, grade_sixth_route and grade_top_fourth |
+| scan chains, partition and block | every scan flop | 8 chains, 2,890 and 24,037 flops | `make scan-part-1250`, `make scan-top-1250`, grade_sixth_route and grade_top_fourth |
+| top side of the partition budgets | within them | `rx_*` 115.0 ps (150), `tx_*` 38.4 ps (50), `rst_core_n` 362.6 ps (450), `spine_req_*` 365.3 ps (640), alarms 232.2 ps (640); responses captured 40.6 ps after the mean at FF (50) | `make top-side-delays-1250`, grade_top_fourth |
+| hand-off views of the top | `views.rpt` passes | pass, clock tree paths 396.8 to 498.5 ps at SS | `make handoff-top-1250`, grade_top_fourth |
+| power at TT, partition and top | | 59.87 mW, 484.7 mW | grade_sixth_route, grade_top_fourth |
 
-Earlier runs of the grade are `grade_first_route` to `grade_fourth_route`, `grade_top_first` and `grade_top_second` (runs/index.rst). A clean clone rebuilt grade_fifth_route's partition with the same DEF and GDS.
+The grade's partition budgets were derived twice more from its own tops: `rx_*` from 450 to 470 ps after run `grade_top_second`, and the control clock's band ports back to 40% of that clock's period after run `grade_top_third`, whose flow had moved `spine_req_*` by 45 ps (plan, section Speed grade 1.25 GHz). Earlier runs of the grade are listed in runs/index.rst.
 
 Open in the grade:
 
-- The top of grade_top_third took 388.2 ps on `spine_req_*` against the partition's 370 ps, and captures the responses at FF up to 38.2 ps after the mean arrival against the partition's 30 ps (`signoff/pending`). The top's flow does not time the control clock's band paths against the partition's share, and those figures moved by tens of ps between two builds; the control clock's band budgets are now 640 ps each way and the responses' hold 50 ps, and the partition and top are being built again under them.
-- The views of releases 1.0 to 1.1.1 give the top's clock tree paths without the partitions' trees, with the maximum below the minimum (doc/integration.rst); the views are now written with the block's insertion, and `make views-bad` shows the check that catches the old ones.
-- The grade's layout sums are not yet in `runs/layout_checksums.txt`, and release 1.2 has not been made.
+- Release 1.2: the clean `make signoff` of all eight configurations with `--release`, or `make signoff-abc` and `make signoff-1250` from two clean checkouts of one commit, which also compares the grade's layouts with `runs/layout_checksums.txt`.
+- The views of releases 1.0 to 1.1.1 give the top's clock tree paths without the partitions' trees, with the maximum below the minimum (doc/integration.rst). The views are now written with the block's insertion, and `make views-bad` shows the check that catches the old ones.
 
 ## Tools
 
