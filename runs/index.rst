@@ -287,6 +287,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 484.7 mW at TT
+   * - `release_1_2 <release_1_2.rst>`_
+     - make signoff-abc and make signoff-1250 at 9f162ea from two clean checkouts side by side: SIGNOFF PASS with --release on all eight configurations, every step passed, every final DEF and GDS equal to its reference (partition databases: the same bytes, a few records in another order): release 1.2
+     - 0 ps (tops, latch borrowing), +18.6 ps (A partition), +19.2 ps (B), +19.3 ps (C), +7.5 ps (grade partition)
+     - 0
+     - +11.1 ps (A, B, C tops), +10.5 ps (grade top), +7.3 ps (partitions)
+     - 0
+     - 0
+     - 436.45 mW (A), 484.7 mW (grade) at TT
    * - `function_checks <function_checks.rst>`_
      - RTL
      -

@@ -1,10 +1,10 @@
 # OSU frame delineator and demapper
 
-`osudm_top` takes eight ODU streams from the framer, one per line port, and hands the payload of every OSU frame of an enabled connection to the cross-connect. Each stream is served by one copy of the partition `osudm_part`, which removes the ODU and OPU overhead, finds the 192-byte OSU frames, checks each header's CRC, looks the connection label up in tables of 512 connections, checks the sequence number and sends the realigned payload out tagged with the connection ID and error flags. The top holds the AXI4-Lite slave, the spine that carries host accesses to the partitions, and alarm and interrupt collection. The kit is ASAP7, the core clock is 1.125 GHz and the control clock is half of it. A speed grade at 1.25 GHz is being closed (section Speed grade 1.25 GHz).
+`osudm_top` takes eight ODU streams from the framer, one per line port, and hands the payload of every OSU frame of an enabled connection to the cross-connect. Each stream is served by one copy of the partition `osudm_part`, which removes the ODU and OPU overhead, finds the 192-byte OSU frames, checks each header's CRC, looks the connection label up in tables of 512 connections, checks the sequence number and sends the realigned payload out tagged with the connection ID and error flags. The top holds the AXI4-Lite slave, the spine that carries host accesses to the partitions, and alarm and interrupt collection. The kit is ASAP7, the core clock is 1.125 GHz and the control clock is half of it. A speed grade of revision C's function at 1.25 GHz is signed off in release 1.2 (section Speed grade 1.25 GHz).
 
 ![signed-off partition](runs/part_signed_off.png)
 
-Revision A's `osudm_part` as signed off in runs `release_1_0`, `release_1_1` and `release_1_1_1` (the same layout), drawn by `make part-image` from the final GDS with the FakeRAM outlines and signal pins taken from their LEF: counter, state and configuration macros in two columns from the north edge (slate, signal pins red), placed cells (brown) and fill (dark grey) between and below them, routing coloured per pixel by the layer that is densest there against its own average (M2 blue, M3 green, M4 red, M5 amber, M6 violet), power straps in faint grey and the I/O pins in white along the north and south edges.
+Revision A's `osudm_part` as signed off in runs `release_1_0`, `release_1_1`, `release_1_1_1` and `release_1_2` (the same layout), drawn by `make part-image` from the final GDS with the FakeRAM outlines and signal pins taken from their LEF: counter, state and configuration macros in two columns from the north edge (slate, signal pins red), placed cells (brown) and fill (dark grey) between and below them, routing coloured per pixel by the layer that is densest there against its own average (M2 blue, M3 green, M4 red, M5 amber, M6 violet), power straps in faint grey and the I/O pins in white along the north and south edges.
 
 ## Status
 
@@ -16,14 +16,24 @@ The block has three revisions, each built by `make signoff` from a clean checkou
 | B | A's routed partition, by ECO 1 | three failed headers in a row (eight in A) end SYNC, and the hunt resumes at the failed header's byte plus 193 | `signoff/osudm_part_eco1.toml` | `signoff/osudm_top_eco1.toml` |
 | C | B's routed partition, by ECO 2 | a sequence number that jumps to zero on a connection's first frame after enabling is a restart, not an error | `signoff/osudm_part_eco2.toml` | `signoff/osudm_top_eco2.toml` |
 
-**Release 1.1.1 is commit `dc1522d`.** At that commit one `make signoff` from a clean checkout (run `release_1_1_1`, `runs/release_1_1_1.rst`, 4 h 35 min) built revisions A, B and C at both levels, gave SIGNOFF PASS with `--release` on all six configurations, each comparing its figures with its record in `runs/signoff.csv`, passed every own check of every revision, and found every final DEF and GDS equal to `runs/layout_checksums.txt`. Later commits change only the README, `doc/`, `runs/` and the mutant proofs of `mk/formal.mk`, which `make signoff` does not run. The git tag `release-1.1.1` marks the commit (`git tag release-1.1.1 dc1522d` where a checkout lacks it). Release 1.1 (`c95d800`, run `release_1_1`) and release 1.0 (`3b745af`, run `release_1_0`) came before it.
+**Release 1.2 is commit `9f162ea`.** At that commit two clean checkouts side by side (run `release_1_2`, `runs/release_1_2.rst`) ran `make signoff-abc`, which built revisions A, B and C at both levels in 4 h 50 min, and `make signoff-1250`, which built the 1.25 GHz grade at both levels in 4 h 23 min. Together they gave SIGNOFF PASS with `--release` on all eight configurations, each comparing its figures with its record in `runs/signoff.csv`, passed every own check of every revision and of the grade, and found every final DEF and GDS equal to `runs/layout_checksums.txt`: A, B and C byte for byte as in release 1.1.1, and the grade as in runs `grade_sixth_route` and `grade_top_fourth`. The partitions' OpenDB databases were not byte for byte the same: each holds one region of about 3.5 KB whose bytes are stored in another order, while every DEF, GDS, netlist and SPEF written from them is equal (`runs/release_1_2.rst`, section Layouts). Later commits change only the README, `doc/` and `runs/`. The git tag `release-1.2` marks the commit (`git tag release-1.2 9f162ea` where a checkout lacks it).
 
-| Configuration | Verdict in release_1_1_1 |
+| Configuration | Verdict in release_1_2 |
 |---|---|
 | `osudm_part` (A) | SIGNOFF PASS, 29 passed, with `--release` |
 | `osudm_top` (A) | SIGNOFF PASS, 30 passed, with `--release` |
 | `osudm_part_eco1` (B), `osudm_part_eco2` (C) | SIGNOFF PASS, 30 passed each, with `--release` |
 | `osudm_top_eco1` (B), `osudm_top_eco2` (C) | SIGNOFF PASS, 30 passed each, with `--release` |
+| `osudm_part_1250` (grade) | SIGNOFF PASS, 29 passed, with `--release` |
+| `osudm_top_1250` (grade) | SIGNOFF PASS, 30 passed, with `--release` |
+
+What changed from release 1.1.1 (commit `dc1522d`, tag `release-1.1.1`, run `release_1_1_1`):
+
+- The 1.25 GHz speed grade (section Speed grade 1.25 GHz), with its RTL patch, constraints, flow settings, configurations and `make signoff-1250`. Nothing of revision A's inputs changed, and A, B and C rebuilt the same final layouts.
+- The hand-off views of a top give the clock tree paths of the whole block, the partitions' trees included. The views of A's top in releases 1.0 to 1.1.1 give them without the partitions' trees, with the maximum below the minimum (doc/integration.rst); `check_views.py` now fails such a view, and `make views-bad` shows it failing.
+- `make signoff-abc` and `make signoff-1250` run the lanes alone, and the checksum step compares the levels that a run built.
+
+Release 1.1.1 is commit `dc1522d`. At that commit one `make signoff` from a clean checkout (run `release_1_1_1`, `runs/release_1_1_1.rst`, 4 h 35 min) built revisions A, B and C at both levels, gave SIGNOFF PASS with `--release` on all six configurations, each comparing its figures with its record in `runs/signoff.csv`, passed every own check of every revision, and found every final DEF and GDS equal to `runs/layout_checksums.txt`. The git tag `release-1.1.1` marks the commit (`git tag release-1.1.1 dc1522d` where a checkout lacks it). Release 1.1 (`c95d800`, run `release_1_1`) and release 1.0 (`3b745af`, run `release_1_0`) came before it.
 
 Revision A's partition is byte for byte the layout of releases 1.0 and 1.1 and of run `top_fourth_route` (commit `ec485d7`), on which the ECOs are made, and A's top is that of release 1.1. The partitions of B and C are those of run `eco_third`, built the same in three checkouts. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` lists nothing of revisions A, B and C.
 
@@ -47,7 +57,7 @@ Open:
 - The ECO layouts were shown to repeat in three checkouts on one machine, with different paths, build folders and environments. A build on a second machine is the real test of the fix.
 - The realigner's last-word flag mutant (an extra draw's survivor) is argued, not proved: `make mutant-proof-queue-flag` fails, because the proof of the queue timing that it assumes passed once in 17 minutes and then did not finish within the target's 30 minutes.
 
-The targets below are those of revision A, from run `release_1_1_1` (commit `dc1522d`) unless the row names `top_fourth_route` (commit `ec485d7`), whose synthesis counts were not measured again; the partition's layout is the same in both. The revisions' own figures follow.
+The targets below are those of revision A, from run `release_1_1_1` (commit `dc1522d`; release_1_2 rebuilt the same final layouts and measured the same figures) unless the row names `top_fourth_route` (commit `ec485d7`), whose synthesis counts were not measured again; the partition's layout is the same in both. The revisions' own figures follow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -115,12 +125,12 @@ The SRAMs are the kit's `fakeram` macros, whose only timing view is typical, so 
 
 The grade implements revision C's function again from synthesis at `clk_core` = 800 ps and `clk_ctrl` = 1,600 ps, in the same partition and top outlines (plan, section Speed grade 1.25 GHz). Its RTL is revision C's with one patch, `grade/1250_rtl.patch`, which moves the last stage of the core reset pipeline from the top's band into each partition, so that the reset reaches the same logic on the same edge while its fan-out starts from a flop beside it. Its partition's core-clock budgets are the top's side of each path as measured on a routed top (`make top-side-delays`), its control-clock band budgets 40% of that clock's period as at 1.125 GHz, and its top trims the two clock trunks after routing (`make trim-top`). Its configurations are `signoff/osudm_part_1250.toml` and `signoff/osudm_top_1250.toml`, whose limits are the specification's for the grade, and its builds are `make TARGET-1250`.
 
-The grade is not signed off yet and is not part of a release: its layouts have not yet been built by `make signoff` from a clean checkout with `--release`, which is release 1.2's run. Both of its configurations pass the sign-off command, the partition in run `grade_sixth_route` and the top built on it in run `grade_top_fourth`, each with its record in `runs/signoff.csv`; every own check of both levels passes on them, the top's side of every partition pin class is within the partition's budgets, `signoff/pending` is empty, and their final DEF, GDS and database are in `runs/layout_checksums.txt`. A clean clone rebuilt the grade's earlier partition and top (runs `grade_fifth_route`, `grade_top_third`) with the same DEF and GDS.
+The grade is signed off in release 1.2 (commit `9f162ea`, run `release_1_2`): `make signoff-1250` from a clean checkout gave SIGNOFF PASS with `--release` on `osudm_part_1250` (29 passed) and `osudm_top_1250` (30 passed), each comparing its figures with its record in `runs/signoff.csv`, passed every own check of both levels, and rebuilt the final DEF and GDS of runs `grade_sixth_route` (partition) and `grade_top_fourth` (top, built on that partition). So every figure below, measured on those runs, is also the release's, as `runs/release_1_2.rst` lists. The top's side of every partition pin class is within the partition's budgets, and `signoff/pending` is empty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`osudm_part_1250`) | grade_sixth_route |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (`osudm_top_1250`), setup 0 ps (latch borrowing), hold +10.5 ps | grade_top_fourth |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--release` (`osudm_part_1250`) | release_1_2 (28 passed in grade_sixth_route, which wrote the record) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed with `--release` (`osudm_top_1250`), setup 0 ps (latch borrowing), hold +10.5 ps | release_1_2 (29 passed in grade_top_fourth, which wrote the record) |
 | throughput, latency | at least 23.8 bytes a cycle, at most 13 cycles | 23.872, 9 | bench at 800 ps, grade_sixth_route |
 | mutants, coverage, partition | 26 of 30 and 14 of 20, 90% | 30 of 30 and 20 of 20, 100% of lines and branches | grade_sixth_route |
 | mutants, coverage, top | 26 of 30 and 14 of 20, 90% | 29 of 30 and 20 of 20, 100% | grade_top_fourth |
@@ -147,7 +157,7 @@ The grade's partition budgets were derived twice more from its own tops: `rx_*` 
 
 Open in the grade:
 
-- Release 1.2: the clean `make signoff` of all eight configurations with `--release`, or `make signoff-abc` and `make signoff-1250` from two clean checkouts of one commit, which also compares the grade's layouts with `runs/layout_checksums.txt`.
+- The grade's partition and top were built in one checkout of one machine each time, as A's were; a build on a second machine has not been made. The partition's OpenDB database stores a few records in an order that is not fixed (`runs/release_1_2.rst`, section Layouts).
 - The views of releases 1.0 to 1.1.1 give the top's clock tree paths without the partitions' trees, with the maximum below the minimum (doc/integration.rst). The views are now written with the block's insertion, and `make views-bad` shows the check that catches the old ones.
 
 ## Tools
@@ -159,7 +169,7 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the model's tests, the four-state runs (and the runs that must fail), the testbench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with the floorplan check, `signoff run --early` on the placed partition and the top's netlist, the 1.25 GHz grade's benches at its period (`signoff run --only lock,design,bench` at both levels) and its partition through global placement with `signoff run --early`, and the ECO benches (`make eco-bench`) |
-| `make signoff` | revisions A, B and C and the 1.25 GHz grade from a clean checkout to GDS at both levels, the sign-off command on each of the eight configurations with `--release` (`GRADE_SIGNOFF_FLAGS` sets the grade's own flags), which compares every figure with its record in `runs/signoff.csv`, and every own check of each revision and of the grade, in four lanes side by side; 4 h 35 min on 15 cores for the six configurations of release_1_1_1, outside CI; a summary in `build/full_signoff/summary.txt`; `make signoff-abc` runs revisions A, B and C alone and `make signoff-1250` the grade alone (`SIGNOFF_LEVELS` picks any of the lanes `part`, `top`, `eco`, `grade`), each comparing the layouts it built with `runs/layout_checksums.txt` |
+| `make signoff` | revisions A, B and C and the 1.25 GHz grade from a clean checkout to GDS at both levels, the sign-off command on each of the eight configurations with `--release` (`GRADE_SIGNOFF_FLAGS` sets the grade's own flags), which compares every figure with its record in `runs/signoff.csv`, and every own check of each revision and of the grade, in four lanes side by side, outside CI; 4 h 35 min on 15 cores for the six configurations of release_1_1_1, and in release_1_2 4 h 50 min for `make signoff-abc` and 4 h 23 min for `make signoff-1250` side by side (one `make signoff` of all four lanes has not been timed); a summary in `build/full_signoff/summary.txt`; `make signoff-abc` runs revisions A, B and C alone and `make signoff-1250` the grade alone (`SIGNOFF_LEVELS` picks any of the lanes `part`, `top`, `eco`, `grade`), each comparing the layouts it built with `runs/layout_checksums.txt` |
 | `make final-part` | the partition through placement, clock trees, routing and the final database and GDS in `build/osudm_part/` |
 | `make handoff` | the hand-off views of every revision and level in `build/handoff/<revision>/<level>/`, each level's `views.rpt` checking its Liberty views across corners (a top's clock tree paths span its registers and its partitions' trees), `make views-bad` that check failing on bad input, `make handoff-diff` to compare them file by file, and `make handoff-arcs` to report how far the Liberty arcs and areas of B and C move against A's (doc/integration.rst) |
 | `make final-top` | the top from its netlist to GDS, with the partition from its views |
