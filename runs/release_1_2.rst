@@ -205,8 +205,9 @@ database against grade_sixth_route's: the same size (44,052,315 bytes), 544 byte
 3,514 bytes, again the same bytes in another order. So the partition flow stores a few records of the routed
 database in an order that is not fixed, while everything written from them (DEF, GDS, netlist, SPEF) is the same.
 The tops' databases, which hold no partition's routing, are equal. Release_1_1_1, whose three lanes ran on fewer
-busy cores, found every database equal; the cause of the order, most likely the order in which the router's threads
-finish, has not been traced to an object type. ``make checksums`` lists databases without failing on them, as it
+busy cores, found every database equal. The cause has not been traced: the instance terminals' preferred access points are
+stored in the same order in both databases (compared one by one by OpenDB), and the region holds no names. Threads of
+a layout stage that finish in another order on busier cores would explain it, but that is not shown. ``make checksums`` lists databases without failing on them, as it
 did before this run.
 
 Figures
