@@ -114,7 +114,7 @@ The line ports are packed vectors with one slice per partition. Slice *k* of eac
    * - ``ctrl_phase``
      - out
      - core
-     - high in each core cycle that ends on a ``clk_ctrl`` rising edge
+     - high in each core cycle that ends on a ``clk_ctrl`` rising edge, outside ``test_mode``
    * - ``scan_en``
      - in
      - scan
@@ -292,7 +292,7 @@ Each delivered frame leaves as eight words on the output link: seven of 24 bytes
    * - Signal
      - Value
    * - ``tx_valid``
-     - high for each word; words of one frame can be separated by idle cycles when the input has idle cycles
+     - high for each word. The eight words of a frame leave in consecutive cycles when ``rx_valid`` is high, with correct tags, from the header-completing word to the word that holds the frame's last byte. Otherwise they can be separated by idle cycles.
    * - ``tx_sop``
      - high on word 0
    * - ``tx_eop``
@@ -403,7 +403,7 @@ AXI4-Lite addresses are byte addresses of 32-bit words, and the two low address 
    * - 0x0008
      - ``IRQ_ENABLE``
      - RW
-     - the same bit layout; bits 31:16 read 0
+     - the same bit layout
    * - 0x000C
      - ``ALARM``
      - RO
@@ -458,9 +458,9 @@ AXI4-Lite addresses are byte addresses of 32-bit words, and the two low address 
      - RO
      - the held word (see below)
 
-RC registers are 32-bit counters, modulo 2^32, that are cleared by a read. An event in the cycle of the read is counted after the clear, so no event is lost or counted twice. Writes to RO and RC addresses have no effect and return OKAY.
+RC registers are 32-bit counters, modulo 2^32, that are cleared by a read. An event in the cycle of the read is counted after the clear, so no event is lost or counted twice. Writes to RO and RC addresses have no effect and return OKAY. Register bits that the tables do not list read 0, and writes to them have no effect.
 
-Each partition has one held word. A read of ``STATE[c]`` loads it with bits 33:32 of the state row (``seq_error`` in bit 0, ``spare`` in bit 1). A read of ``COUNT[c]`` loads it with ``seq_errors``. A read of any ``STATE_HIGH`` or ``COUNT_HIGH`` address returns the held word, whatever row it names, so the pair must be read in order with no other word-0 read between them. The held word is zero after a core reset.
+Each partition has one held word. A read of ``STATE[c]`` loads it with bits 33:32 of the state row (``seq_error`` in bit 0, ``spare`` in bit 1). A read of ``COUNT[c]`` loads it with ``seq_errors``. A read of any ``STATE_HIGH`` or ``COUNT_HIGH`` address returns the held word, whatever row it names, so the pair must be read in order with no other word-0 read between them. The held word is zero after a core reset. A control reset leaves it as it is, except that a ``STATE`` or ``COUNT`` read cut by the reset may still load it.
 
 A configuration write reads the old row and writes the new one in one operation. If the old ``enable`` is 0 and the new one is 1, the operation also clears the state row's ``spare`` bit and leaves the rest of that row as it was.
 
@@ -469,7 +469,7 @@ Addresses 0x005 to 0x3FF and 0x600 to 0x7FF of a partition, and top addresses fr
 AXI4-Lite slave
 ---------------
 
-The slave handles one transfer at a time. A write needs its address and its data: the slave accepts both in the same cycle, when ``axi_awvalid`` and ``axi_wvalid`` are both high. A write whose ``axi_wstrb`` is not 0xF has no effect and returns SLVERR. When a write and a read are both offered in the same control cycle, the write is taken first. ``axi_bresp`` and ``axi_rresp`` are OKAY (0) or SLVERR (2).
+The slave handles one transfer at a time. A write needs its address and its data: the slave accepts both in the same cycle, when ``axi_awvalid`` and ``axi_wvalid`` are both high. A write whose ``axi_wstrb`` is not 0xF has no effect and returns SLVERR. The slave is idle when it has no transfer chosen, in progress or waiting for its response to be taken. It chooses the next transfer in a control cycle in which it is idle, the write when a write and a read are both offered then, and it accepts the chosen transfer in the next control cycle. ``axi_bresp`` and ``axi_rresp`` are OKAY (0) or SLVERR (2).
 
 A transfer to a partition travels on the spine. The request reaches partition *k* after *k* + 1 control cycles, and the response returns through the same number of stages. A host operation on a table waits for a cycle in which the datapath does not use that table. A read-modify-write reads the row and writes it two cycles later. The datapath uses a table in at most four consecutive cycles of every eight, and a read-modify-write that a frame would cross is abandoned before its write and started again. From the request's arrival at the partition's core side, the read is at most 8 cycles later and the last write at most 10 cycles later. The Murphi models of the host port derive these figures (see the section Models of the host port and the table pipeline). While a partition clears its tables after a core reset (256 cycles), host operations on it wait.
 
@@ -501,24 +501,24 @@ Each reset is asserted low, asynchronously, at the top pins. Each passes through
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Clears the datapath of every partition: the tag check, the compactor and stream position, the delineator (to HUNT, candidate at stream byte 0), the output queue, the partition registers and the held word. Input words are ignored while it is asserted. After it ends, each partition writes zero to every row of its six macros, one row per cycle in cycles 0 to 255 (cycle 0 is the first cycle in which its ``rst_core_n`` pin is high), and ignores input words until cycle 256. The payload stream restarts at byte 0 with the first payload byte of the first valid word in or after cycle 256. ``STATUS`` bit 2 is set from cycle 256. Host operations wait for the clear to end.
+     - Clears the datapath of every partition: the tag check, the compactor and stream position, the delineator (to HUNT, candidate at stream byte 0), the output queue, the partition registers and the held word. Input words are ignored while it is asserted. After it ends, each partition writes zero to every row of its six macros, one row per cycle in cycles 0 to 255 (cycle 0 is the first cycle in which its ``rst_core_n`` pin is high), and ignores input words until cycle 256. The payload stream restarts at byte 0 with the first payload byte of the first valid word in or after cycle 256. ``STATUS`` bit 2 is set from cycle 256. Host operations wait for the clear to end. The assertion and the release reach partition *k*'s pin 3 + *k* cycles after the cycle in which ``rst_core_n`` changes at the top pin (4 + *k* when the synchronizer resolves late). The partition's ``tx_`` outputs are zero from the cycle after its pin is first low, so a frame being sent may end after any of its words.
    * - ``rst_ctrl_n``
-     - Clears the AXI4-Lite slave, the top's registers, the spine and alarm stages and the control side of each partition's host port. The datapath keeps running. While it is asserted, the slave accepts no transfer.
+     - Clears the AXI4-Lite slave, the top's registers, the spine and alarm stages and the control side of each partition's host port. The datapath keeps running. The slave accepts no transfer while it sees the reset asserted, as given below.
    * - both
      - As both of the above. In addition the clock divider takes a fixed phase (see below).
 
 Transfers and resets meet as follows.
 
-- While ``rst_ctrl_n`` is asserted the slave drives ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low. A transfer in progress when it is asserted gets no response. The partition's request to its core side drops with the reset. The core side completes an operation that it has started, unless a header check abandons it before its write, in which case it is not started again. A write may therefore take effect, and a ``COUNT`` snapshot's value may be lost. An operation that had not yet started is abandoned. After the reset ends the slave accepts no transfer in its first control cycle.
-- While ``rst_core_n`` is asserted the slave does not accept a transfer to a partition address. It waits, with its ready signals low, until the reset ends. Transfers to the top's registers are taken as usual.
-- A partition transfer in progress when ``rst_core_n`` is asserted ends with SLVERR (and read data 0). Its operation is abandoned and may or may not have taken effect. Since the tables are cleared after the reset, the outcome is seen only in the partition registers.
+- While ``rst_ctrl_n`` is asserted the slave drives ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low. It sees the pin through its synchronizer, so it can still take a transfer or present a response at the first two ``clk_ctrl`` rising edges that sample the pin low (three when the synchronizer resolves late). A transfer still in progress after them gets no response. The partition's request to its core side drops with the reset. The core side completes an operation that it has started, unless a header check abandons it before its write, in which case it is not started again. A write may therefore take effect, and a ``COUNT`` snapshot's value may be lost. An operation that had not yet started is abandoned. Counted from the pin, the slave accepts no transfer at the first three ``clk_ctrl`` rising edges that sample ``rst_ctrl_n`` high (four when its synchronizer resolves late).
+- The slave sees ``rst_core_n`` at the ``clk_ctrl`` rising edge after its synchronizer, which is the second or third core rising edge after the first edge that samples the pin low (one edge later when the synchronizer resolves late). From then until the reset ends it does not accept a transfer to a partition address, and it waits with its ready signals low. Transfers to the top's registers are taken as usual.
+- A partition transfer whose response reaches the slave at or before that edge ends as usual. Every other partition transfer in progress then, including one accepted at that edge, ends with SLVERR (and read data 0). Its operation is abandoned and may or may not have taken effect. Since the tables are cleared after the reset, the outcome is seen only in the partition registers.
 
 The minimum lengths are 32 ``clk_core`` cycles for ``rst_core_n`` and 16 ``clk_ctrl`` cycles for ``rst_ctrl_n``. A core reset must outlast the spine's round trip to partition 7 (8 request and 8 response stages of two core cycles each) and the band's reset pipeline, so that no request or response of a transfer ended with SLVERR is still on the spine when the reset ends. The Murphi message model fails at 23 core cycles and passes at 24. A control reset must last long enough for the reset to travel along the band and clear every request and response of the transfer it cuts, which needs 7 control cycles in the same model. The figures of 32 and 16 leave a margin over both and over the two-flop synchronizers.
 
 Clock divider
 ~~~~~~~~~~~~~
 
-``clk_ctrl`` is made by a clock gate on ``clk_core`` whose enable toggles in every core cycle. The toggle is not cleared by either reset alone, so ``clk_ctrl`` runs without a pause through either reset alone and keeps its phase through a core reset. In the first core cycle in which both resets are seen asserted, the toggle is cleared once. From then on ``clk_ctrl`` rises on the second core rising edge after that cycle and every second one after it, and ``ctrl_phase`` follows. The clear is taken from the change to both resets asserted, so at power-up, with both resets asserted from the start, ``clk_ctrl`` runs in either phase until the first joint reset that begins after a cycle in which either reset was released. ``ctrl_phase`` shows the phase at all times. In ``test_mode`` the gate is held open, so ``clk_ctrl`` equals ``clk_core``.
+``clk_ctrl`` is made by a clock gate on ``clk_core`` whose enable toggles in every core cycle. The toggle is not cleared by either reset alone, so ``clk_ctrl`` runs without a pause through either reset alone and keeps its phase through a core reset. In the first core cycle in which both resets are seen asserted, the toggle is cleared once. Counted from the pins, ``clk_ctrl`` then rises on the fourth core rising edge after the first edge that samples the later of the two resets low at its pin (the fifth when a synchronizer resolves late), and on every second edge after it, and ``ctrl_phase`` follows. The clear is taken from the change to both resets asserted, so at power-up, with both resets asserted from the start, ``clk_ctrl`` runs in either phase until the first joint reset that begins after a cycle in which either reset was released. Outside ``test_mode``, ``ctrl_phase`` shows the phase at all times. In ``test_mode`` the gate is held open, so ``clk_ctrl`` equals ``clk_core``. ``ctrl_phase`` then keeps toggling and does not mark the ``clk_ctrl`` edges, and the AXI4-Lite port is not used.
 
 Collisions
 ----------
@@ -544,7 +544,7 @@ Collisions
    * - A W1C clear of ``IRQ_STATUS`` and a set of the same bit
      - The bit stays set.
    * - A write and a read offered in the same control cycle
-     - The write goes first.
+     - The slave chooses the write when both are offered in a control cycle in which it is idle, and accepts it in the next control cycle. A read chosen alone one cycle earlier is accepted first.
    * - ``STATE_HIGH`` or ``COUNT_HIGH`` read and another word-0 read
      - The held word belongs to the latest word-0 read in that partition.
    * - A host operation and the table clear after a core reset

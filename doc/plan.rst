@@ -118,9 +118,9 @@ Latency
 
 The latency rule of the interface specification (section Latency) counts cycles at the pins, from the header-completing word in cycle *h* to the first payload word on ``tx_*`` in cycle *t*, and leaves out the cycles with ``rx_valid`` low between *h* and the payload-completing word in cycle *p*. Cycles with ``rx_valid`` low after *p* are counted.
 
-The header path sets the latency. The header-completing word is sampled at edge 0 and its flags are registered at edge 7. The first payload word is therefore loaded into ``tx_register`` at edge 8 and is on ``tx_*`` in cycle *h* + 9.
+The header path sets the latency at full rate. The header-completing word is sampled at edge 0 and its flags are registered at edge 7, so the first payload word is loaded into ``tx_register`` at edge 8 at the earliest and is on ``tx_*`` in cycle *h* + 9.
 
-The payload path is shorter. Header byte 7 and payload byte 23 are 25 bytes apart, which puts *p* at least one word after *h*, and at most two valid words after it, because a word that carries overhead still holds 8 payload bytes. The payload-completing word's packed bytes are registered at edge *p* - *h* + 2, and network 3 registers the first payload word at edge *p* - *h* + 3.
+The payload path starts later. Payload byte 23 is 24 bytes after header byte 7, which puts *p* at least one word after *h*, and at most two valid words after it, because a word that carries overhead still holds 8 payload bytes. The payload-completing word's packed bytes are registered at edge *p* - *h* + 2 and written into the aligner's window at edge *p* - *h* + 3. Network 3 takes the first payload word from the window and registers it at edge *p* - *h* + 4, and the word is written into the queue at edge *p* - *h* + 5. The queue releases it once its frame's flags are registered, so it is loaded into ``tx_register`` at edge max(8, *p* - *h* + 6), and *t* = max(*h* + 9, *p* + 7).
 
 .. list-table::
    :header-rows: 1
@@ -132,32 +132,32 @@ The payload path is shorter. Header byte 7 and payload byte 23 are 25 bytes apar
    * - 0
      - ``rx_register``
      -
-   * - 1 to 2
-     - ``compactor``
+   * - 1
+     - ``compactor`` select codes
      -
    * - 2
-     -
+     - packed bytes registered
      - ``rx_register``
    * - 3
-     - ``aligner``
+     - ``aligner`` window written
      - ``compactor`` select codes
    * - 4
      - header window select
      - packed bytes registered
    * - 5
      - CRC check, macro address registered
-     - network 3, first payload word in the queue
+     - ``aligner`` window written
    * - 6
      - macros read
-     - waits in the queue
+     - network 3, first payload word registered
    * - 7
      - flags registered
-     - waits in the queue
+     - first payload word written into the queue
    * - 8
      - ``tx_register`` loaded
      - ``tx_register`` loaded
 
-When idle cycles fall between *h* and *p*, the first payload word is ready at edge *p* - *h* + 3, which is no later than edge 7 for *p* - *h* up to 4, and the idle cycles are not counted. For a slower stream the word is loaded into ``tx_register`` at edge *p* - *h* + 4 at the latest, and the rule leaves out every idle cycle between *h* and *p*. The counted latency is then 5 plus the number of valid words after *h* up to *p*, which is at most 7. Idle cycles after *p* add nothing, since the pipeline advances in every cycle. The worst case is therefore 9 cycles against the specification's 13, a margin of 4 cycles. A pipeline that advanced only on valid words would add each idle cycle after *p* to the latency, and the rule counts them so that the testbench sees such a fault.
+At full rate with *p* = *h* + 2 both paths reach ``tx_register`` at edge 8, and the payload word does not wait in the queue. With *p* = *h* + 1 the word is in the queue from edge 6 and waits there for the flags. When idle cycles fall between *h* and *p* so that *p* is later than *h* + 2, the word is loaded at edge *p* - *h* + 6 and is on ``tx_*`` in cycle *p* + 7. The rule leaves out every idle cycle between *h* and *p*, so the counted latency of such a stream is 7 plus the number of valid words after *h* up to *p*, which is 8 or 9. Idle cycles after *p* add nothing, since the pipeline advances in every cycle. The worst case is therefore 9 cycles against the specification's 13, a margin of 4 cycles. A pipeline that advanced only on valid words would add each idle cycle after *p* to the latency, and the rule counts them so that the testbench sees such a fault.
 
 Memories
 --------
@@ -218,7 +218,7 @@ The release reaches partition *k*'s pin 3 + *k* core cycles after the cycle in w
 Scan
 ----
 
-``osudm_part`` has ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]`` in its RTL, with the outputs tied low until insertion. After the floorplan the project's odb script replaces the flops with ``SDFH`` scan flops, and after global placement it stitches eight chains by location. A lockup latch, open while the clock is low, ends each chain at ``scan_out``. The top has the same ports. Top chain *k* runs through the top's own segment *k*, which also ends in a lockup latch, and then through chain *k* of partitions 0 to 7 in row order. The reset synchronizers are not scanned and are bypassed when ``test_mode`` is high. Scan shifts at 100 MHz.
+``osudm_part`` has ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]`` in its RTL, with the outputs tied low until insertion. After the floorplan the project's odb script replaces the flops with ``SDFH`` scan flops, and after global placement it stitches eight chains by location. A lockup latch, open while the clock is low, ends each chain at ``scan_out``. The top has the same ports. Top chain *k* runs from ``scan_in[k]`` through chain *k* of partitions 0 to 7 in row order, and then from partition 7's ``scan_out[k]`` through the top's own segment *k* and its lockup latch to ``scan_out[k]``. The reset synchronizers are not scanned and are bypassed when ``test_mode`` is high. Scan shifts at 100 MHz.
 
 Partition floorplan
 -------------------
