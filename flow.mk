@@ -10,6 +10,18 @@ TOP_BUILD ?= build/osudm_top
 PART_FLOW ?= osudm_part
 TOP_FLOW ?= osudm_top
 CONSTRAINTS ?= constraints
+
+# the partition's sign-off, hand-off views and reports take the budgets derived from the routed top, while
+# revision A's layout stages keep those under which it was built, so that they rebuild the same database
+PART_CONSTRAINTS ?= constraints/derived_1125
+level_constraints = $(if $(filter osudm_part,$(1)),$(PART_CONSTRAINTS),$(CONSTRAINTS))
+
+# the signed-off partition of revisions A, B and C: each revision's final layout with the threshold swaps that
+# the partition's budgets need (eco/budget_swaps.txt), placement and wires unchanged. A grade whose final
+# layout meets its budgets sets PART_SIGNED_STAGE to 6_1_final
+PART_SIGNED_STAGE ?= 6_2_budget_swap
+BUDGET_SWAPS ?= eco/budget_swaps.txt
+
 flow_configs = $(sort flow/$(1)/config.mk flow/$(2)/config.mk)
 flow_osudm_part = $(PART_FLOW)
 flow_osudm_top = $(TOP_FLOW)
@@ -115,24 +127,48 @@ route-part: cts-part
 
 final-part: route-part
 	$(call part_stage,6_1_final,5_2_drt,final,gds)
+	$(if $(filter 6_2_budget_swap,$(PART_SIGNED_STAGE)),$(call budget_swap,$(PART_BUILD)))
+
+# the threshold swaps on a final layout in folder $(1)
+define budget_swap
+	@$(STAGE) --name $(1)/6_2_budget_swap --stamp $(1)/6_2_budget_swap.hash --output $(1)/6_2_budget_swap.gds \
+	  --input $(1)/6_1_final.hash flow/scripts/budget_swap.tcl flow/scripts/open.tcl $(BUDGET_SWAPS) $(PART_CONFIGS) \
+	  --setting "THREADS=$(FLOW_THREADS)" --tool openroad --tool klayout -- \
+	  $(call orfs,$(PART_FLOW),$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/budget_swap.tcl \
+	    RUN_LOG_NAME_STEM=6_2_budget_swap STAGE_NAME=6_2_budget_swap PREVIOUS_STAGE=6_1_final \
+	    BUDGET_SWAPS=$(abspath $(BUDGET_SWAPS))
+endef
 
 # top stages, with the partition read from its hand-off views
+# The layout stages read the views of revision A's final layout, on which the top was placed and routed. The
+# final stage merges the signed-off partition of PART_VIEWS, whose abstract is the same
 PART_VIEWS ?= build/handoff/A/osudm_part
-PART_VIEW_FILES = $(addprefix $(PART_VIEWS)/,osudm_part.lef osudm_part_SS.lib osudm_part_FF.lib osudm_part.gds)
-TOP_STAGE_INPUTS = flow/scripts/open.tcl flow/scripts/top_open.tcl flow/scripts/layout_image.py $(TOP_CONFIGS) $(TOP_SDC) $(PART_VIEW_FILES)
+TOP_LAYOUT_HANDOFF ?= build/handoff/layout
+TOP_LAYOUT_VIEWS ?= $(TOP_LAYOUT_HANDOFF)/osudm_part
+view_files = $(addprefix $(1)/,osudm_part.lef osudm_part_SS.lib osudm_part_FF.lib osudm_part.gds)
+PART_VIEW_FILES = $(call view_files,$(PART_VIEWS))
+top_stage_inputs = flow/scripts/open.tcl flow/scripts/top_open.tcl flow/scripts/layout_image.py $(TOP_CONFIGS) $(TOP_SDC) \
+	$(call view_files,$(1))
+TOP_STAGE_INPUTS = $(call top_stage_inputs,$(TOP_LAYOUT_VIEWS))
 
+# name, previous stage, script, output extension, and the partition views of the final stage
 define top_stage
 	@$(STAGE) --name osudm_top/$(1) --stamp $(TOP_BUILD)/$(1).hash --output $(TOP_BUILD)/$(1).$(4) \
-	  --input $(TOP_BUILD)/$(2).hash flow/scripts/$(3).tcl $(TOP_STAGE_INPUTS) \
+	  --input $(TOP_BUILD)/$(2).hash flow/scripts/$(3).tcl $(call top_stage_inputs,$(or $(5),$(TOP_LAYOUT_VIEWS))) \
 	  --setting "DONT_USE_CELLS=$(FLOW_DONT_USE)" --setting "THREADS=$(FLOW_THREADS)" \
 	  --tool openroad -- \
-	  $(orfs_top) PART_VIEW_DIR=$(abspath $(PART_VIEWS)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  $(orfs_top) PART_VIEW_DIR=$(abspath $(or $(5),$(TOP_LAYOUT_VIEWS))) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/$(3).tcl \
 	    RUN_LOG_NAME_STEM=$(1) STAGE_NAME=$(1) PREVIOUS_STAGE=$(2)
 endef
 
+# views of the final layout, for the top's layout stages
+.PHONY: handoff-part-layout
+handoff-part-layout:
+	$(MAKE) --no-print-directory handoff-part HANDOFF_HOME=$(TOP_LAYOUT_HANDOFF) PART_SIGNED_STAGE=6_1_final
+
 .PHONY: floorplan-top place-top cts-top route-top final-top
-floorplan-top: synth-top $(PART_VIEW_FILES)
+floorplan-top: synth-top handoff-part-layout
 	$(call top_stage,2_1_floorplan,1_synth,top_floorplan,odb)
 	$(call top_stage,2_2_pin_place,2_1_floorplan,top_pin_place,odb)
 	$(call top_stage,2_3_pdn,2_2_pin_place,top_pdn,odb)
@@ -161,10 +197,10 @@ TOP_ROUTED_STAGE = $(if $(TOP_TRUNK_TRIM),5_3_trunk_trim,5_2_drt)
 trim-top: route-top
 	@$(STAGE) --name osudm_top/5_3_trunk_trim --stamp $(TOP_BUILD)/5_3_trunk_trim.hash --output $(TOP_BUILD)/5_3_trunk_trim.odb \
 	  --input $(TOP_BUILD)/5_2_drt.hash flow/scripts/top_trunk_trim.tcl flow/scripts/trunk_trim_sta.tcl $(TOP_STAGE_INPUTS) \
-	    $(addprefix $(PART_VIEWS)/,osudm_part.v osudm_part_SS.spef osudm_part_FF.spef) \
+	    $(addprefix $(TOP_LAYOUT_VIEWS)/,osudm_part.v osudm_part_SS.spef osudm_part_FF.spef) \
 	  --setting "DONT_USE_CELLS=$(FLOW_DONT_USE)" --setting "THREADS=$(FLOW_THREADS)" \
 	  --tool openroad --tool sta -- \
-	  $(orfs_top) PART_VIEW_DIR=$(abspath $(PART_VIEWS)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  $(orfs_top) PART_VIEW_DIR=$(abspath $(TOP_LAYOUT_VIEWS)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    TRIM_SLOW_LIBS="$(call sta_libs,func_slow,osudm_part osudm_top)" TRIM_FAST_LIBS="$(call sta_libs,func_fast,osudm_part osudm_top)" \
 	    TRIM_SDC=$(abspath $(CONSTRAINTS))/osudm_top/func.sdc \
 	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_trunk_trim.tcl RUN_LOG_NAME_STEM=5_3_trunk_trim \
@@ -172,7 +208,8 @@ trim-top: route-top
 
 # the sign-off configuration names the final layout without its stage number
 final-top: $(if $(TOP_TRUNK_TRIM),trim-top,route-top)
-	$(call top_stage,6_1_final,$(TOP_ROUTED_STAGE),final,gds)
+	$(MAKE) --no-print-directory handoff-part
+	$(call top_stage,6_1_final,$(TOP_ROUTED_STAGE),final,gds,$(PART_VIEWS))
 	ln -sf 6_1_final.odb $(TOP_BUILD)/final.odb
 	ln -sf 6_1_final.gds $(TOP_BUILD)/final.gds
 
@@ -180,7 +217,7 @@ final-top: $(if $(TOP_TRUNK_TRIM),trim-top,route-top)
 TOP_CLOCK_STAGE ?= 5_2_drt
 .PHONY: clocks-top
 clocks-top:
-	$(foreach corner,slow fast,$(orfs_top) PART_VIEW_DIR=$(abspath $(PART_VIEWS)) CORNERS=$(corner) \
+	$(foreach corner,slow fast,$(orfs_top) PART_VIEW_DIR=$(abspath $(TOP_LAYOUT_VIEWS)) CORNERS=$(corner) \
 	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_clock_report.tcl RUN_LOG_NAME_STEM=clocks_$(corner) \
 	  STAGE_NAME=clocks PREVIOUS_STAGE=$(TOP_CLOCK_STAGE) &&) true
 

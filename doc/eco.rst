@@ -93,7 +93,7 @@ Where a figure is missed, the repair round reads the route stage's parasitics an
 Checks
 ------
 
-``scripts/eco_size.py`` compares the final database of a revision with its start database by instance name and counts the cells added and moved (fill, decap and tap cells left out). Cells that are resized in place and cells removed are listed but not counted. The requirements allow at most 300 cells added or moved in a partition. ``make eco-size`` holds three figures to that: ECO 1 against revision A, ECO 2 against revision B, and revision C against revision A, the base placement that both steppings inherit. ``make eco-size-bad`` shifts 301 start cells of revision B by one site in a copy, and the check must fail on it.
+``scripts/eco_size.py`` compares the final database of a revision with its start database by instance name and counts the cells added and moved (fill, decap and tap cells left out). Cells that are resized in place and cells removed are listed but not counted. The requirements allow at most 300 cells added or moved in a partition. ``make eco-size`` holds three figures to that: ECO 1 against revision A, ECO 2 against revision B, and revision C against revision A, the base placement that both steppings inherit. It also counts each revision's swap stage against its final layout and revision C's signed-off partition against revision A (see Signed-off partitions). ``make eco-size-bad`` shifts 301 start cells of revision B by one site in a copy, and the check must fail on it.
 
 Each revision has its own sign-off configuration at both levels (``signoff/osudm_part_eco1.toml`` and the like). It includes the same locked limits as the base, with the same modes, macros, ports and allowances. The patched design files add the revision's directed ECO runs as one group each (``+test=eco1``, and for revision C also ``+test=eco2``, from ``eco/eco1_designs.patch`` and ``eco/eco2_designs.patch``), so the bench, gate-level, coverage and mutant checks run them, at a release too. The ``[frozen]`` table compares the final layout with the start database. Its exceptions are the cells that the ECO stage removed, by name: ``make eco-except`` writes them from the patch report (``5_3_eco_patch.rpt``) between the markers of the list, and ``make eco-except-check`` fails where the list and the report differ. ``make eco-except-bad`` leaves one removed cell out of a copy of the list, and the check must fail on it.
 
@@ -106,10 +106,17 @@ The ECO stages are meant to give the same databases from the same inputs at thei
 
 ``make checksums`` writes the sum of every final layout and of every output of the ECO stages (synthesis, netlist database, patch, route and repair databases, their reports and parasitics, the scan chains) into ``build/full_signoff/checksums.txt`` and compares it with ``runs/layout_checksums.txt``. A final DEF or GDS that differs fails the run, and the other outputs that differ are listed in stage order, so that the first stage at which two builds part can be read from the repository. A layout that is meant to change gets its new sums committed with the run that made it. A synthesis netlist is summed without its ``src`` attribute lines, which name the sources by a path relative to the run folder, and a SPEF file without its date.
 
+Signed-off partitions
+---------------------
+
+The partition's budgets at its pins are derived from revision A's routed top (plan, section Port budgets), which was built after A's partition. Under them the core reset's fan-out misses setup at SS in the final layout of every revision, by 4.7 ps in A and by up to 11.5 ps in B and C. The stage ``6_2_budget_swap`` mends it on each revision's final database with the swaps in ``eco/budget_swaps.txt``. Each listed cell takes the same cell in another threshold flavour, whose footprint and pins are equal, so the placement and every wire stay as they are. The stage checks the placement and the supplies and writes the database, DEF and GDS. It swaps two cells, the first two buffers behind ``rst_core_n``, to SLVT. The swapped database is the revision's signed-off partition: its sign-off, views and own checks and the top's final stage read it. ECO 1 and ECO 2 start from the final databases of A and B, as before, so that they rebuild the same layouts.
+
 The top
 -------
 
 The partition's outline, pins and blockages are frozen by the ECO, so the top keeps its routed database. ``make eco1-top`` writes the changed partition's views into ``build/handoff/B/osudm_part``, runs the top's final stage again on a copy of the top's routed database with those views (fill and the GDS merge), and writes the top's views into ``build/handoff/B/osudm_top``. ``signoff/osudm_top_eco1.toml`` judges that top, with the partition's views of the revision and the partition's own sign-off run of revision B for the ``levels`` check. Revision C is the same with ``eco2``.
+
+Revision A's top is made the same way: its layout stages read the views of A's final layout (``build/handoff/layout``), and its final stage those of A's signed-off partition.
 
 The final stage writes revision A's top database again byte for byte, and only the GDS takes the new partition. The top configurations therefore have no ``[frozen]`` table, since the sign-off command does not compare a layout with itself.
 

@@ -148,7 +148,7 @@ Hand-off views
      - parasitics extracted from the routed layout at each corner (the kit has one set of RC rules, so the three are equal)
    * - SDC
      - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - the constraints of each mode
+     - the constraints of each mode, the partition's with the budgets at its pins that the routed top leaves it (plan, section Port budgets), against which any later change inside the partition must be judged
 
 The top's netlist instantiates ``osudm_part`` eight times, and the partition's netlist completes it. Each Liberty view is written in a session of its own with only that corner's libraries, from the functional constraints without their driving cells. Its timing groups are then put in a fixed order, because the writer lists a pin's arcs of the two clocks in either order from run to run, so that two builds of one layout give equal views. The ``max_clock_tree_path`` and ``min_clock_tree_path`` of a top's ``clk_core`` give its insertion from the latest to the earliest register, a partition's own tree included, without the driving cell and the timing derates, as the arcs are made. OpenSTA's ``write_timing_model`` writes there the network delay to the sink of latest or earliest latency without the partition's tree, which at SS put the maximum (328.4 ps on revision A) below the minimum (403.1 ps). The views of releases 1.0 to 1.1.1 carry those values; from release 1.2 ``scripts/clock_tree_paths.py`` writes the measured range over them (``make handoff-top``), and a partition's views, which hold no partition, are only checked against the model's values and stay as written. The control clock's registers count there as sign-off and ``make clock-top`` time them, with ``clk_ctrl`` generated at the divider's gate; the view's arcs time them with ``clk_core`` through the gate, which puts them up to 24 ps later at SS (``scan_lockup_7``: 403.1 against 378.8 ps on revision A's top). ``clk_core`` is the only clock of the top's views. The AXI4-Lite, ``irq`` and band arcs of ``clk_ctrl`` registers are given from ``clk_core``, whose rising edges they share, so the chip's constraints must give those paths the two core cycles of the control clock, in the phase that ``ctrl_phase`` marks.
 

@@ -390,42 +390,68 @@ The drop is computed with the specification's macro power, 6 mW for each ``faker
 Port budgets
 ------------
 
-Port delays count from the block's mean clock arrival at the registers. The top's buffer and wire between its port and the partition pin take 40 ps in each direction.
+Port delays count from the block's mean clock arrival at the registers. A partition budget is the top's budget at its port, where the path has one, plus the top's side of the path as measured on revision A's routed top by ``make top-side-delays``, with 5% added and rounded up to 10 ps. The measurement is the latest arrival at any partition's pin from the mean arrival at SS with OCV, or for an output the time from the pin to the capturing register and its setup. It counts the top's side with the partitions' timing views, as the top's sign-off does. The control clock's band ports keep 40% of that clock's period, well above the top's side of those paths.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 20 20 24
+   :widths: 20 10 14 16 18 22
 
    * - Interface
      - Clock
      - At the top
+     - Top's side
      - At the partition
      - Left inside
    * - framer, ``rx_*``
      - ``clk_core``
      - 355 ps input
-     - 355 + 40 = 395 ps input
-     - 888.8 - 395 - 27 = 466.8 ps to ``rx_register``
+     - 115.8 ps
+     - 480 ps input
+     - 888.8 - 480 - 27 = 381.8 ps to ``rx_register``
    * - cross-connect, ``tx_*``
      - ``clk_core``
      - 445 ps output
-     - 445 + 40 = 485 ps output
-     - 888.8 - 485 - 27 = 376.8 ps from ``tx_register``
+     - 40.7 ps
+     - 490 ps output
+     - 888.8 - 490 - 27 = 371.8 ps from ``tx_register``
    * - AXI4-Lite, ``axi_*``
      - ``clk_ctrl``
      - 800 ps each way
+     -
      -
      - 1777.6 - 800 - 27 = 950.6 ps
    * - ``irq``
      - ``clk_ctrl``
      - 800 ps output
      -
-     - 950.6 ps
-   * - band ports (resets, ``spine_*``, ``alarm``, scan control)
-     - own clock
      -
-     - 40% of the period each way (355.5 ps on ``clk_core``, 711 ps on ``clk_ctrl``)
-     - the other 60%
+     - 950.6 ps
+   * - core reset ``rst_core_n``, and ``scan_in*`` and ``scan_out*`` in functional mode
+     - ``clk_core``
+     -
+     - 378.9 ps
+     - 400 ps input
+     - 888.8 - 400 - 27 = 461.8 ps to the reset fan-out
+   * - ``rst_ctrl_n``, ``spine_req_*``
+     - ``clk_ctrl``
+     -
+     - 316.7 ps
+     - 40% of the period, 711 ps input
+     - 1777.6 - 711 - 27 = 1039.6 ps
+   * - ``spine_rsp_*``, ``alarm``
+     - ``clk_ctrl``
+     -
+     - 262.7 ps, and hold up to 25.3 ps after the mean arrival at FF
+     - 711 ps output, hold from 30 ps after the mean arrival
+     - 1039.6 ps
+   * - ``scan_en``, ``test_mode``
+     - ``clk_core``
+     -
+     -
+     - 40% of the period, 355.5 ps input
+     - held by case analysis in every mode
+
+Revision A's partition was laid out under the first budgets of this plan, in which the top's buffer and wire took 40 ps at the links, every band port had 40% of its clock's period and the responses' hold was checked at the mean arrival. Its layout stages keep those constraints, so that the flow rebuilds the same database on which the ECOs start. The partitions of revisions A, B and C are signed off and handed over with the budgets above, and ``make top-side-delays`` fails where a top's side passes them.
 
 Every top port is timed with ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output.
 

@@ -9,14 +9,21 @@ checksum_folders_part = part_A:$(PART_BUILD)
 checksum_folders_top = top_A:$(TOP_BUILD)
 checksum_folders_eco = part_B:$(ECO_FLOW)/B top_B:$(ECO_FLOW)/top_B part_C:$(ECO_FLOW)/C top_C:$(ECO_FLOW)/top_C
 checksum_folders_grade = part_1250:$(GRADE_PART_BUILD) top_1250:$(GRADE_TOP_BUILD)
+checksum_signed_part = part_A:$(PART_BUILD)
+checksum_signed_eco = part_B:$(ECO_FLOW)/B part_C:$(ECO_FLOW)/C
 CHECKSUM_ENTRIES = \
 	$(foreach level,$(foreach levels,$(CHECKSUM_LEVELS),$(checksum_folders_$(levels))),$(call checksum_entries,$(level))) \
+	$(foreach level,$(foreach levels,$(CHECKSUM_LEVELS),$(checksum_signed_$(levels))),$(call checksum_signed,$(level))) \
 	$(if $(filter eco,$(CHECKSUM_LEVELS)),$(foreach revision,B C,$(foreach file,$(ECO_STAGE_OUTPUTS),eco_$(revision)/$(file)=$(ECO_FLOW)/$(revision)/$(file))))
 CHECKSUM_PARTIAL = $(if $(filter-out $(CHECKSUM_LEVELS),part top eco grade),--given-only)
 # LABEL:FOLDER gives the final stage's DEF, GDS and database
 checksum_entries = $(word 1,$(subst :, ,$(1)))_def=$(word 2,$(subst :, ,$(1)))/6_1_final.def \
 	$(word 1,$(subst :, ,$(1)))_gds=$(word 2,$(subst :, ,$(1)))/6_1_final.gds \
 	$(word 1,$(subst :, ,$(1)))_odb=$(word 2,$(subst :, ,$(1)))/6_1_final.odb
+# LABEL:FOLDER gives the signed-off partition's DEF, GDS and database
+checksum_signed = $(word 1,$(subst :, ,$(1)))_signed_def=$(word 2,$(subst :, ,$(1)))/6_2_budget_swap.def \
+	$(word 1,$(subst :, ,$(1)))_signed_gds=$(word 2,$(subst :, ,$(1)))/6_2_budget_swap.gds \
+	$(word 1,$(subst :, ,$(1)))_signed_odb=$(word 2,$(subst :, ,$(1)))/6_2_budget_swap.odb
 ECO_STAGE_OUTPUTS = 1_synth.v 1_synth_stat.txt 1_2_netlist.odb \
 	5_3_eco_patch.rpt 5_3_eco_patch.odb 5_4_eco_route.rpt 5_4_eco_route.spef 5_4_eco_route.odb \
 	5_5_eco_repair.rpt 5_5_eco_repair.spef 5_5_eco_repair.odb scan_chains.txt
@@ -47,4 +54,4 @@ checksums-bad:
 PART_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram7_256x34.lef fakeram_256x64.lef)
 .PHONY: part-image
 part-image:
-	$(ECO_IMAGE_PYTHON) scripts/gds_image.py $(PART_BUILD)/6_1_final.gds $(PART_BUILD)/final.png 300 --lef $(PART_IMAGE_LEFS)
+	$(ECO_IMAGE_PYTHON) scripts/gds_image.py $(PART_BUILD)/$(PART_SIGNED_STAGE).gds $(PART_BUILD)/final.png 300 --lef $(PART_IMAGE_LEFS)

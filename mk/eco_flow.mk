@@ -45,11 +45,13 @@ eco-synth-C: eco-rtl-C
 
 eco1-part: eco-synth-B
 	$(call eco_layout,B,$(ECO1_START_ODB),eco1)
+	$(call budget_swap,$(ECO_FLOW)/B)
 	$(call eco_size_check,eco1,$(ECO1_START_ODB),$(ECO_FLOW)/B/6_1_final.odb,--limit $(ECO_SIZE_LIMIT))
 
 eco2-part: eco-synth-C $(if $(filter $(ECO_FLOW)/B/6_1_final.odb,$(ECO2_START_ODB)),eco1-part)
 	@test -f $(ECO2_START_ODB) || { echo "eco2-part: no $(ECO2_START_ODB), run make eco1-part first"; exit 1; }
 	$(call eco_layout,C,$(ECO2_START_ODB),eco2)
+	$(call budget_swap,$(ECO_FLOW)/C)
 	$(call eco_size_check,eco2,$(ECO2_START_ODB),$(ECO_FLOW)/C/6_1_final.odb,--limit $(ECO_SIZE_LIMIT))
 	$(call eco_size_check,eco1_eco2,$(ECO1_START_ODB),$(ECO_FLOW)/C/6_1_final.odb,--limit $(ECO_SIZE_LIMIT))
 
@@ -66,6 +68,10 @@ eco-size:
 	$(call eco_size_check,eco1,$(ECO1_START_ODB),$(ECO_FLOW)/B/6_1_final.odb,--limit $(ECO_SIZE_LIMIT))
 	$(call eco_size_check,eco2,$(ECO2_START_ODB),$(ECO_FLOW)/C/6_1_final.odb,--limit $(ECO_SIZE_LIMIT))
 	$(call eco_size_check,eco1_eco2,$(ECO1_START_ODB),$(ECO_FLOW)/C/6_1_final.odb,--limit $(ECO_SIZE_LIMIT))
+	$(call eco_size_check,swap_A,$(PART_BUILD)/6_1_final.odb,$(PART_BUILD)/6_2_budget_swap.odb,--limit $(ECO_SIZE_LIMIT))
+	$(call eco_size_check,swap_B,$(ECO_FLOW)/B/6_1_final.odb,$(ECO_FLOW)/B/6_2_budget_swap.odb,--limit $(ECO_SIZE_LIMIT))
+	$(call eco_size_check,swap_C,$(ECO_FLOW)/C/6_1_final.odb,$(ECO_FLOW)/C/6_2_budget_swap.odb,--limit $(ECO_SIZE_LIMIT))
+	$(call eco_size_check,signed_C,$(ECO1_START_ODB),$(ECO_FLOW)/C/6_2_budget_swap.odb,--limit $(ECO_SIZE_LIMIT))
 
 # revision B with 301 of revision A's cells shifted by one site, which the check must fail (status 1)
 ECO_SIZE_BAD = $(ECO_FLOW)/size/bad
@@ -102,12 +108,12 @@ define eco_top
 	$(MAKE) --no-print-directory eco-top-final TOP_BUILD=$(ECO_FLOW)/top_$(1) \
 	  PART_VIEWS=$(ECO_HANDOFF_HOME)/$(1)/osudm_part FLOW_THREADS=$(ECO_THREADS)
 	$(MAKE) --no-print-directory handoff-top TOP_BUILD=$(ECO_FLOW)/top_$(1) HANDOFF_HOME=$(ECO_HANDOFF_HOME)/$(1) \
-	  PART_VIEWS=$(ECO_HANDOFF_HOME)/$(1)/osudm_part
+	  PART_VIEWS=$(ECO_HANDOFF_HOME)/$(1)/osudm_part PART_BUILD=$(ECO_FLOW)/$(1)
 endef
 
 .PHONY: eco-top-final eco1-top eco2-top
 eco-top-final:
-	$(call top_stage,6_1_final,5_2_drt,final,gds)
+	$(call top_stage,6_1_final,5_2_drt,final,gds,$(PART_VIEWS))
 	ln -sf 6_1_final.odb $(TOP_BUILD)/final.odb
 	ln -sf 6_1_final.gds $(TOP_BUILD)/final.gds
 

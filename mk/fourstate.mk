@@ -19,4 +19,4 @@ fourstate-bad:
 
 # the routed partition, outside ci
 fourstate-netlist:
-	ODB=$(PART_BUILD)/6_1_final.odb bash scripts/fourstate.sh netlist
+	ODB=$(PART_BUILD)/$(PART_SIGNED_STAGE).odb bash scripts/fourstate.sh netlist

@@ -28,6 +28,7 @@ GRADE_TOP_BUILD ?= build/osudm_top_$(GRADE)
 GRADE_HANDOFF ?= $(HANDOFF_ROOT)/$(GRADE)
 GRADE_STA ?= build/sta_$(GRADE)
 grade_vars = PART_TOML=signoff/osudm_part_$(GRADE).toml TOP_TOML=signoff/osudm_top_$(GRADE).toml PART_FLOW=osudm_part_$(GRADE) TOP_FLOW=osudm_top_$(GRADE) CONSTRAINTS=constraints/grade_$(GRADE) \
+	PART_CONSTRAINTS=constraints/grade_$(GRADE) PART_SIGNED_STAGE=6_1_final TOP_LAYOUT_HANDOFF=$(GRADE_HANDOFF) \
 	STA_CONSTRAINTS=constraints/grade_$(GRADE) \
 	PART_FILES="$(call design_list,$(GRADE_DESIGNS)/osudm_part.json,files)" \
 	PART_INCLUDES="$(call design_list,$(GRADE_DESIGNS)/osudm_part.json,inc)" \

@@ -5,10 +5,13 @@ HANDOFF_PART = $(HANDOFF_HOME)/osudm_part
 HANDOFF_TOP = $(HANDOFF_HOME)/osudm_top
 HANDOFF_CORNERS = SS TT FF
 
-PART_FINAL_ODB ?= $(PART_BUILD)/6_1_final.odb
-PART_FINAL_GDS ?= $(PART_BUILD)/6_1_final.gds
+PART_FINAL_ODB ?= $(PART_BUILD)/$(PART_SIGNED_STAGE).odb
+PART_FINAL_GDS ?= $(PART_BUILD)/$(PART_SIGNED_STAGE).gds
 TOP_FINAL_ODB ?= $(TOP_BUILD)/6_1_final.odb
 TOP_FINAL_GDS ?= $(TOP_BUILD)/6_1_final.gds
+
+# the partition is handed over with the budgets of its sign-off
+PART_HANDOFF_SDC = $(PART_SDC) $(addprefix $(PART_CONSTRAINTS)/osudm_part/,grade.tcl func.sdc shift.sdc)
 
 # timing views of the blocks placed in each level, by corner
 handoff_blocks_osudm_part =
@@ -52,9 +55,9 @@ $(HANDOFF_PART)/osudm_part.lef $(HANDOFF_PART)/osudm_part.v $(HANDOFF_CORNERS:%=
 
 # timing views, a session for each corner
 $(HANDOFF_PART)/osudm_part_%.lib: $(HANDOFF_PART)/osudm_part_%.spef flow/scripts/handoff_timing.tcl \
-		$(PART_SDC) scripts/sort_liberty_arcs.py scripts/clock_tree_paths.py
+		$(PART_HANDOFF_SDC) scripts/sort_liberty_arcs.py scripts/clock_tree_paths.py
 	$(call handoff_session,osudm_part,$(PART_FINAL_ODB),handoff_timing,timing_$*,HANDOFF_CORNER=$* \
-	  HANDOFF_SDC=$(abspath $(CONSTRAINTS))/osudm_part/func.sdc \
+	  HANDOFF_SDC=$(abspath $(PART_CONSTRAINTS))/osudm_part/func.sdc \
 	  HANDOFF_SINKS=$(abspath $(HANDOFF_HOME))/work/osudm_part/osudm_part_$*.sinks) || \
 	  { rm -f $@; exit 1; }
 	$(PYTHON) scripts/clock_tree_paths.py --view $@ --sinks $(HANDOFF_HOME)/work/osudm_part/osudm_part_$*.sinks || \
@@ -63,9 +66,9 @@ $(HANDOFF_PART)/osudm_part_%.lib: $(HANDOFF_PART)/osudm_part_%.spef flow/scripts
 
 # constraints of each mode, with the port budgets' reference registers written out
 $(HANDOFF_PART)/osudm_part_%.sdc: $(HANDOFF_PART)/osudm_part_SS.spef flow/scripts/handoff_sdc.tcl \
-		$(PART_SDC)
+		$(PART_HANDOFF_SDC)
 	$(call handoff_session,osudm_part,$(PART_FINAL_ODB),handoff_sdc,sdc_$*,HANDOFF_MODE=$* \
-	  HANDOFF_SDC=$(abspath $(CONSTRAINTS))/osudm_part/$*.sdc) || \
+	  HANDOFF_SDC=$(abspath $(PART_CONSTRAINTS))/osudm_part/$*.sdc) || \
 	  { rm -f $@; exit 1; }
 
 $(HANDOFF_PART)/views.rpt: $(HANDOFF_CORNERS:%=$(HANDOFF_PART)/osudm_part_%.lib) scripts/check_views.py

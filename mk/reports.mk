@@ -1,7 +1,7 @@
 REPORTS = build/reports
 
 PART_START_ODB ?= $(PART_BUILD)/2_1_floorplan.odb
-PART_FINAL_ODB ?= $(PART_BUILD)/6_1_final.odb
+PART_FINAL_ODB ?= $(PART_BUILD)/$(PART_SIGNED_STAGE).odb
 TOP_START_ODB ?= $(TOP_BUILD)/2_1_floorplan.odb
 TOP_FINAL_ODB ?= $(TOP_BUILD)/6_1_final.odb
 
@@ -72,7 +72,7 @@ SLEW_NETS = 10
 slew_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(PART_FLOW)/config.mk WORK_HOME=$(abspath $(REPORTS)/slew_work) \
 	PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=1 SLEW_CORNER=$(1) SLEW_ODB=$(abspath $(PART_FINAL_ODB)) \
-	SLEW_SPEF=$(abspath $(PART_SIGNOFF))/parasitics/$(1).spef SLEW_SDC=$(abspath $(CONSTRAINTS))/osudm_part/func.sdc \
+	SLEW_SPEF=$(abspath $(PART_SIGNOFF))/parasitics/$(1).spef SLEW_SDC=$(abspath $(PART_CONSTRAINTS))/osudm_part/func.sdc \
 	SLEW_NETS=$(SLEW_NETS) SLEW_REPORT=$(abspath $(REPORTS))/slew_part_$(1).txt \
 	run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/slew_margins.tcl RUN_LOG_NAME_STEM=slew_$(1)
 
@@ -88,7 +88,7 @@ PATHS_LOOP_SHARE ?= 0.1
 paths_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(flow_$(1))/config.mk WORK_HOME=$(abspath $(REPORTS)/paths_work) \
 	PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=1 PATHS_ODB=$(abspath $(2)) PATHS_SPEF=$(if $(PATHS_PLACED),,$(abspath $(3))/parasitics/SS.spef) \
-	PATHS_SDC=$(abspath $(CONSTRAINTS))/$(1)/func.sdc PATHS_BLOCK_LIBS="$(4)" PATHS_COUNT=$(PATHS_COUNT) \
+	PATHS_SDC=$(abspath $(call level_constraints,$(1)))/$(1)/func.sdc PATHS_BLOCK_LIBS="$(4)" PATHS_COUNT=$(PATHS_COUNT) \
 	PATHS_LOOP_SHARE=$(PATHS_LOOP_SHARE) \
 	PATHS_REPORT=$(abspath $(REPORTS))/paths_$(1)$(if $(PATHS_PLACED),_placed).txt \
 	run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/setup_paths.tcl RUN_LOG_NAME_STEM=paths_$(1)
@@ -127,5 +127,5 @@ eco-paths:
 	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(PART_FLOW)/config.mk WORK_HOME=$(abspath $(REPORTS)/paths_work) \
 	  PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=1 PATHS_ODB=$(abspath $(PART_FINAL_ODB)) \
 	  PATHS_SPEF=$(abspath $(PART_SIGNOFF))/parasitics/SS.spef \
-	  PATHS_SDC=$(abspath $(CONSTRAINTS))/osudm_part/func.sdc PATHS_REPORT=$(abspath $(REPORTS))/eco_paths.txt \
+	  PATHS_SDC=$(abspath $(PART_CONSTRAINTS))/osudm_part/func.sdc PATHS_REPORT=$(abspath $(REPORTS))/eco_paths.txt \
 	  run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths

@@ -7,7 +7,7 @@ SCAN_CUT = $(SCAN_BUILD)/osudm_part_cut
 .PHONY: scan-part scan-top scan-part-cut
 
 # netlists of the final databases
-$(SCAN_PART_NETLIST): $(PART_BUILD)/6_1_final.odb scripts/scan/write_netlist.tcl
+$(SCAN_PART_NETLIST): $(PART_BUILD)/$(PART_SIGNED_STAGE).odb scripts/scan/write_netlist.tcl
 	mkdir -p $(@D)
 	SCAN_ODB=$< SCAN_NETLIST=$@ openroad -exit -no_init -threads 2 scripts/scan/write_netlist.tcl
 

@@ -7,12 +7,13 @@ osudm_part,bench_max_latency_cycles,9
 osudm_part,cell_area_um2,2806.84
 osudm_part,core_area_um2,11430.7
 osudm_part,die_area_um2,11471.5
-osudm_part,excepted_endpoints,8
-osudm_part,exceptions,5
+osudm_part,excepted_endpoints,24
+osudm_part,exceptions,7
 osudm_part,hold_slack_ns,0.007256
+osudm_part,multicycles,3
 osudm_part,period_ns,0.8888
-osudm_part,power_mw,53.875
-osudm_part,setup_slack_ns,0.018633
+osudm_part,power_mw,53.8755
+osudm_part,setup_slack_ns,0.036289
 osudm_part,synth_cells,19398
 osudm_part,timed_endpoints,12744
 osudm_part,wire_length_um,127103
@@ -48,12 +49,13 @@ osudm_part_eco1,bench_max_latency_cycles,9
 osudm_part_eco1,cell_area_um2,2804.36
 osudm_part_eco1,core_area_um2,11430.7
 osudm_part_eco1,die_area_um2,11471.5
-osudm_part_eco1,excepted_endpoints,8
-osudm_part_eco1,exceptions,5
+osudm_part_eco1,excepted_endpoints,24
+osudm_part_eco1,exceptions,7
 osudm_part_eco1,hold_slack_ns,0.007255
+osudm_part_eco1,multicycles,3
 osudm_part_eco1,period_ns,0.8888
-osudm_part_eco1,power_mw,53.8711
-osudm_part_eco1,setup_slack_ns,0.019155
+osudm_part_eco1,power_mw,53.8716
+osudm_part_eco1,setup_slack_ns,0.031524
 osudm_part_eco1,synth_cells,19361
 osudm_part_eco1,timed_endpoints,12720
 osudm_part_eco1,wire_length_um,127398
@@ -68,12 +70,13 @@ osudm_part_eco2,bench_max_latency_cycles,9
 osudm_part_eco2,cell_area_um2,2805.21
 osudm_part_eco2,core_area_um2,11430.7
 osudm_part_eco2,die_area_um2,11471.5
-osudm_part_eco2,excepted_endpoints,8
-osudm_part_eco2,exceptions,5
+osudm_part_eco2,excepted_endpoints,24
+osudm_part_eco2,exceptions,7
 osudm_part_eco2,hold_slack_ns,0.007255
+osudm_part_eco2,multicycles,3
 osudm_part_eco2,period_ns,0.8888
-osudm_part_eco2,power_mw,53.8761
-osudm_part_eco2,setup_slack_ns,0.01925
+osudm_part_eco2,power_mw,53.8767
+osudm_part_eco2,setup_slack_ns,0.032114
 osudm_part_eco2,synth_cells,19360
 osudm_part_eco2,timed_endpoints,12720
 osudm_part_eco2,wire_length_um,127467

@@ -109,6 +109,8 @@ top_lane() {
   step util-top make util-top
   step slvt-top make slvt-top
   step_after ir-sum "signoff-part signoff-top" make ir-sum
+  step_after top-side-delays "signoff-part signoff-top" make -j 2 top-side-delays
+  step_after top-side-delays-bad top-side-delays make top-side-delays-bad
 }
 
 # the own checks of revision B or C: $1 the revision, $2 the ECO's name
@@ -130,6 +132,8 @@ revision_checks() {
     step_after clock-top-$rev "signoff-top-$eco" make -j 2 clock-top $own
     step_after flat-timing-$rev "signoff-part-$eco signoff-top-$eco" make -j 2 flat-timing $own
     step_after ir-sum-$rev "signoff-part-$eco signoff-top-$eco" make ir-sum $own
+    step_after top-side-delays-$rev "signoff-part-$eco signoff-top-$eco" \
+      make -j 2 top-side-delays $own BUDGETS_BUILD=build/eco_flow/budgets_$rev
   }
 }
 

@@ -7,8 +7,47 @@ proc readable {file} {
 
 proc ps {seconds} { return [expr {$seconds * 1e12}] }
 
+# the variables that a constraints file sets, read in an interpreter of its own
+proc budget_file {file} {
+  set reader [interp create]
+  $reader eval [list source [readable $file]]
+  set values {}
+  foreach name [$reader eval {info globals}] {
+    if {![$reader eval [list array exists $name]]} {
+      dict set values $name [$reader eval [list set $name]]
+    }
+  }
+  interp delete $reader
+  return $values
+}
+
+# the partition budget that each class's figure must stay within: the latest arrival or output time at SS, the
+# earliest at FF. A path to or from a top port adds the top's own budget there. The -min of every link and band
+# port is 0 at both levels, except the responses' and alarms' output hold.
+# The scan classes, scan_en and test_mode are left out: the scan links carry no functional data while scan_en is
+# low (make scan-inputs-part), and scan_en and test_mode are held by case analysis
+proc budget_of {class side kind} {
+  set part $::part_budgets
+  set top $::top_budgets
+  set port [string match "top port*" $kind]
+  switch -- $class/$side {
+    rx/max { return [list [dict get $part rx_input] [expr {$port ? [dict get $top rx_input] : 0}]] }
+    tx/max { return [list [dict get $part tx_output] [expr {$port ? [dict get $top tx_output] : 0}]] }
+    rst_core_n/max { return [list [dict get $part band_core_input] 0] }
+    rst_ctrl_n/max - spine_req/max { return [list [dict get $part band_ctrl_input] 0] }
+    spine_rsp/max - alarm/max { return [list [dict get $part band_ctrl_output] 0] }
+    rx/min - tx/min - rst_core_n/min - rst_ctrl_n/min - spine_req/min { return {0 0} }
+    spine_rsp/min - alarm/min { return [list [dict get $part band_output_hold] 0] }
+  }
+  return {}
+}
+
 # the worst figure of each class and far end, from every pin's row of both corners
 if {$step eq "table"} {
+  set part_budgets [budget_file $::env(BUDGET_PART_LIMITS)]
+  set top_budgets [budget_file $::env(BUDGET_TOP_LIMITS)]
+  set verdicts {}
+  set misses 0
   set table [open $::env(STA_RESULT) w]
   foreach file $::env(BUDGET_PINS) {
     set rows [open [readable $file]]
@@ -39,9 +78,34 @@ if {$step eq "table"} {
       lassign $key class direction kind
       lassign [dict get $worst $key] best where best_far count
       puts $table [format "  %-11s %-6s %-16s %5d %9.1f  %-32s %s" $class $direction $kind $count $best $where $best_far]
+
+      # against the partition's budget
+      set budget [budget_of $class $side $kind]
+      if {$budget eq ""} continue
+      if {[string match "*, fall" $kind]} { error "class $class: its far end $kind counts from the falling edge, and no budget does" }
+      lassign $budget limit outside
+      set total [expr {$best + $outside}]
+      if {$side eq "max"} {
+        set margin [expr {$limit - $total}]
+        set relation "at most"
+      } else {
+        set margin [expr {$total - $limit}]
+        set relation "at least"
+      }
+      set verdict [expr {$margin >= 0 ? "within by" : "OVER by"}]
+      if {$margin < 0} { incr misses }
+      set figure [expr {$outside != 0 ? "[format %.1f $outside] + [format %.1f $best]" : [format %.1f $best]}]
+      lappend verdicts [format "  %-3s %-11s %-13s %16s ps, %s %6.1f ps: %s %.1f ps" \
+        $corner $class $kind $figure $relation $limit $verdict [expr {abs($margin)}]]
     }
     puts $table ""
   }
+  puts $table "Against the partition's budgets ($::env(BUDGET_PART_LIMITS)), a top port's own budget added"
+  puts $table "($::env(BUDGET_TOP_LIMITS)):"
+  foreach line $verdicts { puts $table $line }
+  if {![llength $verdicts]} { error "no class was compared with a budget" }
+  puts $table [expr {$misses ? "TOP SIDE OVER THE PARTITION BUDGETS in $misses of [llength $verdicts] comparisons" : "TOP SIDE WITHIN THE PARTITION BUDGETS"}]
+  puts $table ""
   puts $table "Inputs from a register or partition: arrival at the partition pin less the launching clock's mean arrival."
   puts $table "Inputs from a top port: the port's buffers and wire to the partition pin."
   puts $table "Outputs to a register or partition: wire from the pin plus the capture check, less the capture"

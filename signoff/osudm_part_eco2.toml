@@ -12,8 +12,8 @@ eco_start = "build/eco_flow/B/6_1_final.odb"
 # the patched RTL's own synthesis, and the ECO stage's layout on revision B's result
 [files]
 synth = "build/eco_flow/C/1_synth.v"
-odb = "build/eco_flow/C/6_1_final.odb"
-gds = "build/eco_flow/C/6_1_final.gds"
+odb = "build/eco_flow/C/6_2_budget_swap.odb"
+gds = "build/eco_flow/C/6_2_budget_swap.gds"
 
 # everything that the ECO keeps, against the database that it starts from
 [frozen]
@@ -29,11 +29,11 @@ reason = "ECO 2 rebuilds the next-state cones of the sequence check's error flag
 
 [[mode]]
 name = "func"
-sdc = ["constraints/osudm_part/func.sdc"]
+sdc = ["constraints/derived_1125/osudm_part/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/osudm_part/shift.sdc"]
+sdc = ["constraints/derived_1125/osudm_part/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -67,16 +67,37 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no clock gate or reset synchronizer, so test mode has no load inside it; the port keeps the partition's pins equal to the top's scan interface"
 
-# budgets at the partition pins, derived from the top's
+# budgets at the partition pins, from the top's side as measured on revision A's routed top
 [[timing.port]]
 name = "rx_*"
 modes = ["func"]
-input_ns = [0.0, 0.395]
+input_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = "tx_*"
 modes = ["func"]
-output_ns = [0.0, 0.485]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rst_ctrl_n"
+modes = ["func"]
+input_pct = [0, 40]
+
+# the responses' and alarms' hold from 30 ps after the mean arrival
+[[timing.port]]
+name = "spine_rsp_*"
+modes = ["func"]
+output_ns = [-0.03, 0.711]
+
+[[timing.port]]
+name = "alarm*"
+modes = ["func"]
+output_ns = [-0.03, 0.711]
 
 [[timing.port]]
 name = "*"
@@ -87,12 +108,12 @@ load_ff = 5.0
 [[timing.port]]
 name = "rx_*"
 modes = ["shift"]
-input_ns = [0.0, 0.395]
+input_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = "tx_*"
 modes = ["shift"]
-output_ns = [0.0, 0.485]
+output_ns = [0.0, 0.49]
 
 [[timing.port]]
 name = "scan_in*"
@@ -110,6 +131,7 @@ input_pct = [0, 40]
 
 [[timing.port]]
 name = "rst_*"
+modes = ["shift"]
 input_pct = [0, 40]
 
 [[timing.port]]
@@ -118,8 +140,10 @@ input_pct = [0, 40]
 
 [[timing.port]]
 name = "spine_rsp_*"
+modes = ["shift"]
 output_pct = [0, 40]
 
 [[timing.port]]
 name = "alarm*"
+modes = ["shift"]
 output_pct = [0, 40]

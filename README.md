@@ -170,7 +170,7 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 |---|---|
 | `make ci` | the test command: the model's tests, the four-state runs (and the runs that must fail), the testbench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with the floorplan check, `signoff run --early` on the placed partition and the top's netlist, the 1.25 GHz grade's benches at its period (`signoff run --only lock,design,bench` at both levels) and its partition through global placement with `signoff run --early`, and the ECO benches (`make eco-bench`) |
 | `make signoff` | revisions A, B and C and the 1.25 GHz grade from a clean checkout to GDS at both levels, the sign-off command on each of the eight configurations with `--release` (`GRADE_SIGNOFF_FLAGS` sets the grade's own flags), which compares every figure with its record in `runs/signoff.csv`, and every own check of each revision and of the grade, in four lanes side by side, outside CI; 4 h 35 min on 15 cores for the six configurations of release_1_1_1, and in release_1_2 4 h 50 min for `make signoff-abc` and 4 h 23 min for `make signoff-1250` side by side (one `make signoff` of all four lanes has not been timed); a summary in `build/full_signoff/summary.txt`; `make signoff-abc` runs revisions A, B and C alone and `make signoff-1250` the grade alone (`SIGNOFF_LEVELS` picks any of the lanes `part`, `top`, `eco`, `grade`), each comparing the layouts it built with `runs/layout_checksums.txt` |
-| `make final-part` | the partition through placement, clock trees, routing and the final database and GDS in `build/osudm_part/` |
+| `make final-part` | the partition through placement, clock trees, routing and the final database and GDS in `build/osudm_part/`, and the signed-off partition (`6_2_budget_swap`), the final layout with the threshold swaps of `eco/budget_swaps.txt` |
 | `make handoff` | the hand-off views of every revision and level in `build/handoff/<revision>/<level>/`, each level's `views.rpt` checking its Liberty views across corners (a top's clock tree paths span its registers and its partitions' trees), `make views-bad` that check failing on bad input, `make handoff-diff` to compare them file by file, and `make handoff-arcs` to report how far the Liberty arcs and areas of B and C move against A's (doc/integration.rst) |
 | `make final-top` | the top from its netlist to GDS, with the partition from its views |
 | `make scan-part`, `make scan-top` | the shift through every scan chain of a level's final netlist |
@@ -192,7 +192,7 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | `make grade-rtl`, `make grade-designs`, `make grade-designs-bad` | the 1.25 GHz grade's sources (revision C with `grade/1250_rtl.patch`) under `build/eco/G1250/`, its design files in `build/grade_1250/designs/` with only the periods and flow entries changed and a bench equal to revision C's, and that check failing on a bench with a run dropped |
 | `make TARGET-1250` | any flow, hand-off or check target above on the grade's builds (`build/osudm_part_1250`, `build/osudm_top_1250`, `build/handoff/1250`), for example `make final-part-1250`, `make signoff` lane steps such as `make clock-top-1250`, or `make paths-placed-part-1250` for the path classes of the placed partition |
 | `make trim-top` | the trunk trim on the routed top, which the grade's top runs between routing and the final stage (plan, section Speed grade 1.25 GHz) |
-| `make top-side-delays`, `make top-side-delays-bad` | the top's side of every partition pin class on a routed top (revision A's, or the grade's as `top-side-delays-1250`), from which the grade's partition budgets are derived, and the script failing on a class that matches no pin |
+| `make top-side-delays`, `make top-side-delays-bad` | the top's side of every partition pin class on a routed top (revision A's, B's and C's in their lanes of `make signoff`, the grade's as `top-side-delays-1250`), from which the partitions' budgets are derived, compared with the partition's budgets: the target fails where a top's side passes one; the bad target shows the script failing on a class that matches no pin and the comparison failing on an `rx_*` budget 150 ps short |
 | `make paths-part-bad` | the path list failing when the position loop is held to nine tenths of the period |
 
 `.ci/run` installs what the checks need and runs `make ci`. Each flow stage is redone only when the content of its inputs changes.
@@ -204,13 +204,13 @@ The project needs the installed sign-off command `signoff` (its verdict SIGNOFF 
 | `rtl/` | SystemVerilog: `part/` the partition, `top/` the top, `common/` the wrappers of the SRAMs, the clock gate and the synchronizer |
 | `tb/` | the self-checking top-level testbench, the four-state benches and the write-correct SRAM models they use |
 | `model/` | the Python reference model and its tests, and the Murphi models in `murphi/` |
-| `constraints/` | SDC for each level and mode (`func`, `shift`), each from its grade's periods and budgets (`grade.tcl`) and the shared mode constraints; `grade_1250/` holds the 1.25 GHz grade's |
+| `constraints/` | SDC for each level and mode (`func`, `shift`), each from its grade's periods and budgets (`grade.tcl`) and the shared mode constraints; `osudm_part/` holds the budgets under which revision A's partition was laid out, `derived_1125/` the partition's budgets derived from A's routed top, which its sign-off and hand-off read, and `grade_1250/` the 1.25 GHz grade's |
 | `flow/` | ORFS synthesis settings of each level and grade (`osudm_*_1250` include the base ones), the project's OpenROAD stages and the hand-off scripts |
 | `mk/` | make targets of the own checks, the hand-off views and the ECOs |
 | `scripts/` | the floorplan check, the stage hashing and the own checks listed above |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | the design descriptions read by the sign-off command |
 | `doc/` | the interface specification, the plan, integration notes, the verification plan, the models and the design review |
-| `eco/` | the RTL, testbench and design-file patches of the two ECOs, applied to copies of the frozen sources |
+| `eco/` | the RTL, testbench and design-file patches of the two ECOs, applied to copies of the frozen sources, and the threshold swaps of the signed-off partitions (`budget_swaps.txt`) |
 | `grade/` | the 1.25 GHz grade's RTL patch on revision C, applied to a copy |
 | `runs/` | the table of runs and a record of each run that decided something |
