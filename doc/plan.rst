@@ -390,7 +390,7 @@ The drop is computed with the specification's macro power, 6 mW for each ``faker
 Port budgets
 ------------
 
-Port delays count from the block's mean clock arrival at the registers. A partition budget is the top's budget at its port, where the path has one, plus the top's side of the path as measured on revision A's routed top by ``make top-side-delays``, with 5% added and rounded up to 10 ps. The measurement is the latest arrival at any partition's pin from the mean arrival at SS with OCV, or for an output the time from the pin to the capturing register and its setup. It counts the top's side with the partitions' timing views, as the top's sign-off does. The control clock's band ports keep 40% of that clock's period, well above the top's side of those paths.
+Port delays count from the block's mean clock arrival at the registers. A partition budget is the top's budget at its port, where the path has one, plus the top's side of the path as measured on revision A's routed top by ``make top-side-delays``, with 5% added and rounded up to 10 ps. The measurement is the latest arrival at any partition's pin from the mean arrival at SS with OCV, or for an output the time from the pin to the capturing register and its setup. It counts the top's side with the partitions' timing views, as the top's sign-off does. The control clock's band ports keep 40% of that clock's period, well above the top's side of those paths. The figures below are those of run ``budgets_1125``.
 
 .. list-table::
    :header-rows: 1
@@ -435,13 +435,13 @@ Port delays count from the block's mean clock arrival at the registers. A partit
    * - ``rst_ctrl_n``, ``spine_req_*``
      - ``clk_ctrl``
      -
-     - 316.7 ps
+     - 232.2 and 316.7 ps
      - 40% of the period, 711 ps input
      - 1777.6 - 711 - 27 = 1039.6 ps
    * - ``spine_rsp_*``, ``alarm``
      - ``clk_ctrl``
      -
-     - 262.7 ps, and hold up to 25.3 ps after the mean arrival at FF
+     - 130.3 and 262.7 ps, and hold up to 25.3 and 16.8 ps after the mean arrival at FF
      - 711 ps output, hold from 30 ps after the mean arrival
      - 1039.6 ps
    * - ``scan_en``, ``test_mode``

@@ -295,6 +295,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 436.45 mW (A), 484.7 mW (grade) at TT
+   * - `budgets_1125 <budgets_1125.rst>`_
+     - A, B and C rebuilt from an empty build folder, every final layout equal to release 1.2's; partitions judged under the budgets derived from A's routed top, two reset buffers swapped to SLVT on each: SIGNOFF PASS on all six configurations (partitions with --record); make top-side-delays within the budgets on every top, over them with the earlier ones
+     - 0 ps (tops, latch borrowing), +36.3 ps (A partition), +31.5 ps (B), +32.1 ps (C)
+     - 0
+     - +11.1 ps (tops), +7.3 ps (partitions)
+     - 0
+     - 0
+     - 436.45 mW (A) at TT
    * - `function_checks <function_checks.rst>`_
      - RTL
      -

@@ -16,7 +16,7 @@ The block has three revisions, each built by `make signoff` from a clean checkou
 | B | A's routed partition, by ECO 1 | three failed headers in a row (eight in A) end SYNC, and the hunt resumes at the failed header's byte plus 193 | `signoff/osudm_part_eco1.toml` | `signoff/osudm_top_eco1.toml` |
 | C | B's routed partition, by ECO 2 | a sequence number that jumps to zero on a connection's first frame after enabling is a restart, not an error | `signoff/osudm_part_eco2.toml` | `signoff/osudm_top_eco2.toml` |
 
-**Release 1.2 is commit `9f162ea`.** At that commit two clean checkouts side by side (run `release_1_2`, `runs/release_1_2.rst`) ran `make signoff-abc`, which built revisions A, B and C at both levels in 4 h 50 min, and `make signoff-1250`, which built the 1.25 GHz grade at both levels in 4 h 23 min. Together they gave SIGNOFF PASS with `--release` on all eight configurations, each comparing its figures with its record in `runs/signoff.csv`, passed every own check of every revision and of the grade, and found every final DEF and GDS equal to `runs/layout_checksums.txt`: A, B and C byte for byte as in release 1.1.1, and the grade as in runs `grade_sixth_route` and `grade_top_fourth`. The partitions' OpenDB databases were not byte for byte the same: each holds one region of about 3.5 KB whose bytes are stored in another order, while every DEF, GDS, netlist and SPEF written from them is equal (`runs/release_1_2.rst`, section Layouts). Later commits change only the README, `doc/` and `runs/`. The git tag `release-1.2` marks the commit (`git tag release-1.2 9f162ea` where a checkout lacks it).
+**Release 1.2 is commit `9f162ea`.** At that commit two clean checkouts side by side (run `release_1_2`, `runs/release_1_2.rst`) ran `make signoff-abc`, which built revisions A, B and C at both levels in 4 h 50 min, and `make signoff-1250`, which built the 1.25 GHz grade at both levels in 4 h 23 min. Together they gave SIGNOFF PASS with `--release` on all eight configurations, each comparing its figures with its record in `runs/signoff.csv`, passed every own check of every revision and of the grade, and found every final DEF and GDS equal to `runs/layout_checksums.txt`: A, B and C byte for byte as in release 1.1.1, and the grade as in runs `grade_sixth_route` and `grade_top_fourth`. The partitions' OpenDB databases were not byte for byte the same: each holds one region of about 3.5 KB whose bytes are stored in another order, while every DEF, GDS, netlist and SPEF written from them is equal (`runs/release_1_2.rst`, section Layouts). The commits after it up to run `budgets_1125` changed only the README, `doc/` and `runs/`. The git tag `release-1.2` marks the commit (`git tag release-1.2 9f162ea` where a checkout lacks it).
 
 | Configuration | Verdict in release_1_2 |
 |---|---|
@@ -33,9 +33,20 @@ What changed from release 1.1.1 (commit `dc1522d`, tag `release-1.1.1`, run `rel
 - The hand-off views of a top give the clock tree paths of the whole block, the partitions' trees included. The views of A's top in releases 1.0 to 1.1.1 give them without the partitions' trees, with the maximum below the minimum (doc/integration.rst); `check_views.py` now fails such a view, and `make views-bad` shows it failing.
 - `make signoff-abc` and `make signoff-1250` run the lanes alone, and the checksum step compares the levels that a run built.
 
+**Since release 1.2 the partitions are signed off against budgets derived from revision A's routed top** (plan, section Port budgets): 480 ps on `rx_*`, 490 ps on `tx_*`, 400 ps on `rst_core_n`, 40% of the control clock's period on its band ports, and the responses' and alarms' hold from 30 ps after the mean arrival. The partition's hand-off constraints carry the same budgets, and `make top-side-delays` in each revision's lane of `make signoff` fails where a top's side passes one. Under them every revision's final layout missed setup at SS on the core reset's fan-out, by 4.7 ps in A, 11.5 ps in B and 10.9 ps in C. Each revision's signed-off partition is therefore its final layout with the first two buffers behind `rst_core_n` swapped to SLVT (stage `6_2_budget_swap`, `eco/budget_swaps.txt`, doc/eco.rst), with its placement and wires unchanged. Run `budgets_1125` (`runs/budgets_1125.rst`) built every layout of A, B and C from an empty build folder, found every final layout equal to release 1.2's, and judged both levels of each revision again:
+
+| Configuration | Verdict in budgets_1125 |
+|---|---|
+| `osudm_part` (A) | SIGNOFF PASS, 28 passed, record renewed with `--record`: setup +36.3 ps, hold +7.3 ps |
+| `osudm_part_eco1` (B), `osudm_part_eco2` (C) | SIGNOFF PASS, 29 passed each, records renewed: setup +31.5 and +32.1 ps, hold +7.3 ps |
+| `osudm_top` (A) | SIGNOFF PASS, 30 passed, every figure within its record: setup 0 ps (latch borrowing), hold +11.1 ps |
+| `osudm_top_eco1` (B), `osudm_top_eco2` (C) | SIGNOFF PASS, 30 passed each, every figure within its record: setup 0 ps, hold +11.1 ps |
+
+These layouts are not a release. `make signoff` with `--release` from a clean checkout has not been run on them, and the release figures below that name release_1_1_1 or release_1_2 are of the final layouts without the swaps, judged against the earlier budgets.
+
 Release 1.1.1 is commit `dc1522d`. At that commit one `make signoff` from a clean checkout (run `release_1_1_1`, `runs/release_1_1_1.rst`, 4 h 35 min) built revisions A, B and C at both levels, gave SIGNOFF PASS with `--release` on all six configurations, each comparing its figures with its record in `runs/signoff.csv`, passed every own check of every revision, and found every final DEF and GDS equal to `runs/layout_checksums.txt`. The git tag `release-1.1.1` marks the commit (`git tag release-1.1.1 dc1522d` where a checkout lacks it). Release 1.1 (`c95d800`, run `release_1_1`) and release 1.0 (`3b745af`, run `release_1_0`) came before it.
 
-Revision A's partition is byte for byte the layout of releases 1.0 and 1.1 and of run `top_fourth_route` (commit `ec485d7`), on which the ECOs are made, and A's top is that of release 1.1. The partitions of B and C are those of run `eco_third`, built the same in three checkouts. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` lists nothing of revisions A, B and C.
+Revision A's final partition layout is byte for byte that of releases 1.0 to 1.2 and of run `top_fourth_route` (commit `ec485d7`), on which the ECOs are made, and A's top database is that of release 1.1; the signed-off partition adds the two swaps, and the top's GDS merges it. The partitions of B and C are those of run `eco_third`, built the same in three checkouts. The RTL is frozen at commit `1708156`; each ECO's change to it is a patch in `eco/`, which make applies to a copy (doc/eco.rst). `signoff/pending` lists nothing of revisions A, B and C.
 
 What changed from release 1.0 (commit `3b745af`, tag `release-1.0`, run `release_1_0`):
 
@@ -54,10 +65,11 @@ Open:
 - ECO 1 adds 103 cells and 14 hold cells against the requirements' estimate of about 50 gates, since no net of revision A carries the failed header's position or address plus one, and each of those register bits and the header wait's bits take a point of their own (about 90 cells). ECO 2's 10 cells are below its estimate of about 40.
 - The top's trunks differ by up to 9.4 ps at a partition's clock pins (release_1_1_1), within design review R10's 10 ps by only 0.6 ps; release 1.0's top had 5.3 ps.
 - Every timing figure that involves the SRAMs rests on the macros' only view, which is typical (see below).
-- The ECO layouts were shown to repeat in three checkouts on one machine, with different paths, build folders and environments. A build on a second machine is the real test of the fix.
+- The ECO layouts were shown to repeat in three checkouts on one machine, with different paths, build folders and environments. Run `budgets_1125` rebuilt every layout of A, B and C and every ECO stage output from an empty build folder on a freshly started machine, equal to the committed sums, the OpenDB databases included. Whether that machine's hardware differs from the earlier ones' is not known.
+- The grade's lane now compares its top's side with its partition's budgets in `make top-side-delays-1250`. The grade was not built in run `budgets_1125`, so that comparison has not run; the figures of run `grade_top_fourth` lie within the budgets.
 - The realigner's last-word flag mutant (an extra draw's survivor) is argued, not proved: `make mutant-proof-queue-flag` fails, because the proof of the queue timing that it assumes passed once in 17 minutes and then did not finish within the target's 30 minutes.
 
-The targets below are those of revision A, from run `release_1_1_1` (commit `dc1522d`; release_1_2 rebuilt the same final layouts and measured the same figures) unless the row names `top_fourth_route` (commit `ec485d7`), whose synthesis counts were not measured again; the partition's layout is the same in both. The revisions' own figures follow.
+The targets below are those of revision A, from run `release_1_1_1` (commit `dc1522d`; release_1_2 rebuilt the same final layouts and measured the same figures) unless the row names `budgets_1125`, which judged the signed-off partition under the derived budgets, or `top_fourth_route` (commit `ec485d7`), whose synthesis counts were not measured again; the partition's layout is the same in both. The revisions' own figures follow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -71,13 +83,13 @@ The targets below are those of revision A, from run `release_1_1_1` (commit `dc1
 | die area, partition | at most 11,472 um2 | 11,471.5 um2 (75.6 x 151.74 um) | release_1_1_1 |
 | die area, top | at most 120,506 um2 | 120,505.7 um2 (717.552 x 167.94 um) | release_1_1_1 |
 | partition starting utilization | 46% | 46.16% | `make util-part`, release_1_1_1 |
-| partition setup at SS, routed | 0 or better | +18.6 ps | release_1_1_1 |
-| partition hold at FF, routed | 0 or better | +7.3 ps | release_1_1_1 |
+| partition setup at SS, routed | 0 or better | +36.3 ps under the derived budgets (+18.6 ps under the earlier ones, release_1_1_1) | budgets_1125 |
+| partition hold at FF, routed | 0 or better | +7.3 ps | budgets_1125 |
 | partition slew | at most 320 ps | 237.3 ps at SS, 221.4 ps at FF | `make slew-part`, release_1_1_1 |
 | position loop setup at SS | at least 89 ps | +281.3 ps | `make paths-part`, release_1_1_1 |
 | partition DRC, LVS (traced) | none beyond a stock block's | 0, 0 | release_1_1_1 |
 | partition IR drop, static | 2% of the 3% per rail | 0.631% | release_1_1_1 |
-| SLVT share, partition | at most 35% | 0.04% | `make slvt-part`, release_1_1_1 |
+| SLVT share, partition | at most 35% | 0.05% (11 cells) | `make slvt-part`, budgets_1125 |
 | partition tree, insertion and skew at SS | 595 ps, 100 ps | 191.4 ps, 26.4 ps | `make clock-part`, release_1_1_1 |
 | partition control against core tree | within 20 ps | -1.4 ps at SS, -5.5 ps at FF | `make clock-part`, release_1_1_1 |
 | scan chains, partition | 8 chains, every scan flop | 8 chains, 2,895 of 2,895 | `make scan-part`, release_1_1_1 |
@@ -93,20 +105,22 @@ The targets below are those of revision A, from run `release_1_1_1` (commit `dc1
 | scan chains, whole block | 8 chains, every scan flop | 8 chains, 24,077 of 24,077 | `make scan-top`, release_1_1_1 |
 | SLVT share, whole block | at most 35% | 0.09% | `make slvt-top`, release_1_1_1 |
 | flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing) and +32.6 ps top to partition, hold +7.3 ps at FF within a partition and +23.7 ps partition to top | `make flat-timing`, release_1_1_1 |
-| power at TT | | 436.45 mW | release_1_1_1 |
+| power at TT | | 436.45 mW | release_1_1_1, budgets_1125 |
+| top side of the partition budgets | within them | `rx_*` 115.8 ps (480 - 355 = 125), `tx_*` 40.7 ps (490 - 445 = 45), `rst_core_n` 379.0 ps (400), `rst_ctrl_n` 232.2 ps and `spine_req_*` 316.7 ps (711), `spine_rsp_*` 130.3 ps and alarms 262.7 ps (711); at FF responses captured 25.3 ps and alarms 16.8 ps after the mean (30) | `make top-side-delays`, budgets_1125 |
 
-Revisions B and C, from run `release_1_1_1` (commit `dc1522d`), whose ECO layouts are byte for byte those of `eco_third` (`runs/eco_third.rst` gives the pictures, `runs/eco_second.rst` the rectification points, taken there in another order, and `runs/release_1_0.rst` the figures of release 1.0's larger patches):
+Revisions B and C, from run `release_1_1_1` (commit `dc1522d`) unless the row names `budgets_1125`, whose ECO layouts are byte for byte those of `eco_third` (`runs/eco_third.rst` gives the pictures, `runs/eco_second.rst` the rectification points, taken there in another order, and `runs/release_1_0.rst` the figures of release 1.0's larger patches):
 
 | Target | Specification | Revision B | Revision C | Run |
 |---|---|---|---|---|
 | cells added or moved by the ECO | at most 300 | 117 added (103 and 14 hold cells), 0 moved (112 removed) | 10 added, 0 moved (2 removed) | `make eco-size`, release_1_1_1 |
 | revision C against revision A | at most 300 | | 127 added, 0 moved (114 removed) | `make eco-size`, release_1_1_1 |
+| threshold swaps of the signed-off partition | at most 300 | 0 added or moved, 2 resized in place | 0 added or moved, 2 resized in place (127 added against revision A) | `make eco-size`, budgets_1125 |
 | rectification points | | 27 for 40 changed registers, 5 constants for removed ones | 3 for 6 changed registers | `5_3_eco_patch.rpt`, eco_third |
 | equivalence to the changed RTL | proved | `equiv` PASS | `equiv` PASS | release_1_1_1 |
 | base kept (ports, pins, outline, placement, tree) | `frozen` | PASS, 112 listed removals, 6 of them flops | PASS, 2 listed removals | release_1_1_1 |
 | flops added, removed | new flops on existing leaves and chains | none added; 6 removed, all from chain 7 | none | eco_third |
 | position loop setup at SS | at least 89 ps | +131.8 ps | +131.8 ps | `make paths-part`, release_1_1_1 |
-| partition setup at SS, hold at FF | 0 or better | +19.2 ps, +7.3 ps | +19.3 ps, +7.3 ps | release_1_1_1 |
+| partition setup at SS, hold at FF | 0 or better | +31.5 ps, +7.3 ps under the derived budgets | +32.1 ps, +7.3 ps | budgets_1125 |
 | worst partition register path at SS | 0 or better | +99.9 ps | +99.9 ps (in the realigner, as in A) | `make paths-part`, release_1_1_1 |
 | state macro read and `data_bank` to the `spare` write-back flop | 0 or better | +115.0 ps, +119.9 ps | +114.0 ps, +118.5 ps (no ECO cell on either; +270.7 ps through ECO 2's cells) | `make eco-paths`, release_1_1_1 |
 | top setup at SS, hold at FF | 0 or better | 0 ps (latch borrowing, as in A), +11.1 ps | 0 ps, +11.1 ps | release_1_1_1 |
@@ -115,7 +129,8 @@ Revisions B and C, from run `release_1_1_1` (commit `dc1522d`), whose ECO layout
 | flat timing across the hierarchy | 0 or better | setup 0 ps within the top (latch borrowing), +33.1 ps top to partition, +100.0 ps within a partition; hold +7.3 ps within a partition, +23.7 ps partition to top | setup 0 ps, +33.1 ps, +100.0 ps; hold +7.3 ps, +23.7 ps | `make flat-timing`, release_1_1_1 |
 | IR drop of both levels, VDD | at most 3% | 0.631% + 0.672% = 1.304% | 1.304% | `make ir-sum`, release_1_1_1 |
 | scan chains, partition and block | every scan flop | 2,889 of 2,889, 24,029 of 24,029 | the same | `make scan-part`, `make scan-top`, release_1_1_1 |
-| SLVT share, partition | at most 35% | 0.04% | 0.04% | `make slvt-part`, release_1_1_1 |
+| SLVT share, partition | at most 35% | 0.05% | 0.05% | `make slvt-part`, budgets_1125 |
+| top side of the partition budgets | within them | A's figures: `rx_*` 115.8 ps, `tx_*` 40.7 ps, `rst_core_n` 379.0 ps; responses 25.3 ps after the mean at FF | the same, `rst_core_n` 379.1 ps | `make top-side-delays`, budgets_1125 |
 | mutants caught, partition and top | 26 of 30, and 14 of 20 in control | 29 and 29 of 30, 20 of 20 | 30 and 29 of 30, 20 of 20 | signoff `mutants`, release_1_1_1 |
 | power at TT, partition and top | | 53.87 mW, 436.42 mW | 53.88 mW, 436.46 mW | release_1_1_1 |
 
