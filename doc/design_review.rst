@@ -22,7 +22,7 @@ The fixes are in the plan and the interface specification. The last column names
    * - R2
      - The realigner took only complete aligned words. With the frame at lane 17 and a header word followed by one payload word, an idle cycle and an overhead word, the first payload word left at edge 12, where the plan gave 9 to 10.
      - serious
-     - Network 3 takes the payload from the aligner's window and from the packed bytes entering it once 24 payload bytes are present. A short queue releases the first word when its flags are registered.
+     - Network 3 takes the payload from the aligner's window once 24 payload bytes are present there. A short queue releases the first word when its flags are registered.
      - ``latency``
    * - R3
      - Latency was counted from the input register's edge to the output register's edge, which gives 1 for a design of those two registers alone, whose word appears at the pins two cycles later.

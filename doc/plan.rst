@@ -107,7 +107,7 @@ The edges below are counted from the edge that samples a word at the pins (edge 
      - counter row written
    * - from 4
      - ``realigner``
-     - byte select network 3 takes the payload from the aligner's window and from the packed bytes entering it as soon as 24 payload bytes are present, and puts payload byte 0 in lane 0. A short queue holds the frame's words until its flags are registered.
+     - byte select network 3 takes the payload from the aligner's window as soon as 24 payload bytes are present there, and puts payload byte 0 in lane 0. A short queue holds the frame's words until its flags are registered.
 
 In HUNT one candidate header is checked in each stream word, and the checks are pipelined. A failed candidate moves the next one 25 bytes on. Since 25 and 192 have no common factor, the candidates visit all 192 frame positions within 192 checks. The last of them starts at most 191 x 25 = 4,775 bytes after the first and ends at byte 4,782, so a hunt from any start finds a header within 4,800 stream bytes, which is 200 stream words of 24 bytes. At full rate those bytes cross at most two rows' overhead (32 bytes), so the input delivers them in at most 203 words (180 ns). The next header, 192 bytes or eight stream words later, is checked in PRESYNC, and its frame is the first one delivered.
 
