@@ -224,7 +224,7 @@ The grade's plan (plan, section Speed grade 1.25 GHz) was reviewed twice in the 
      - A locked pending row ``*`` would have let a regression of A, B or C from the constraints' new grade files be listed while ``lock`` passed, and a grade that misses could never be released.
      - serious
      - The locked rows name only the grade's two configurations and own keys ending in ``_1250``. If the grade is not met, the release run judges A, B and C with ``--release`` and the grade without it, and the README says that the grade is not signed off.
-     - ``signoff lock``, the release run's summary, and ``make checksums`` on A, B and C (run ``release_1_2``: the grade was met, and all eight configurations passed with ``--release``)
+     - ``signoff lock``, the release run's summary, and ``make checksums`` on A, B and C (runs ``release_1_2`` and ``release_1_3``: the grade was met, and all eight configurations passed with ``--release``)
    * - G3
      - The grade's design files hold its bench runs and run time and are made by the project, so a run could be dropped without the lock seeing it.
      - minor

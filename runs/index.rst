@@ -303,6 +303,14 @@ One row for each run that decided something. Timing before the clock tree is wit
      - 0
      - 0
      - 436.45 mW (A) at TT
+   * - `release_1_3 <release_1_3.rst>`_
+     - make signoff at 0b42ced from a clean checkout, all four lanes in 2 h 12 min: SIGNOFF PASS with --release on all eight configurations, every step passed, top sides within the partition budgets, every final DEF and GDS equal to its reference (partition databases: the same bytes, a few records in another order): release 1.3
+     - 0 ps (tops, latch borrowing), +36.3 ps (A partition), +31.5 ps (B), +32.1 ps (C), +7.5 ps (grade partition)
+     - 0
+     - +11.1 ps (A, B, C tops), +10.5 ps (grade top), +7.3 ps (partitions)
+     - 0
+     - 0
+     - 436.45 mW (A), 484.7 mW (grade) at TT
    * - `function_checks <function_checks.rst>`_
      - RTL
      -
